@@ -32,6 +32,9 @@ MAX_ROUTING_LAYER := M7
 # power grid
 PDN_TCL := flow/scripts/pdn_top.tcl
 
+# clock tree
+CTS_TCL := flow/scripts/cts_top.tcl
+
 # scan chains as clock:first_port-last_port
 SCAN_CHAINS := clk:16-19 ring_clk:20
 
@@ -40,5 +43,11 @@ PLACE_DENSITY := 0.60
 # output ports whose register is held beside the pin in global placement
 PORT_REGISTERS := in_ready
 
-LEVEL_VARS := TOP RTL_FILES BLACKBOXES BLOCKS PARSE_LIBS MACROS SDC_FILE CLOCK_PERIOD ABC_DELAY FLOORPLAN_TCL \
-  DIE_WIDTH DIE_HEIGHT BAND_HEIGHT PARTITION_WEST PARTITION_EAST CHANNEL MIN_ROUTING_LAYER MAX_ROUTING_LAYER PDN_TCL SCAN_CHAINS PLACE_DENSITY PORT_REGISTERS
+# registers kept apart by synthesis, and flop counts that prove it
+KEEP_APART := u_s1_*.cmd_valid u_s1_*.feat_valid u_s1_*.op u_s1_*.depth u_s1_*.slot u_s1_*.sample \
+  u_s1_*.load_en u_s1_*.load_lane u_s1_*.load_word u_ingest.accumulator_busy u_accumulator.busy
+KEEP_COUNTS := u_s1_?.cmd_valid_reg=4 u_s1_?.feat_valid_reg=4 bcast_op*_reg=8 \
+  u_ingest.accumulator_busy_reg=1 accumulator_busy_reg=1
+
+LEVEL_VARS := TOP KEEP_APART KEEP_COUNTS RTL_FILES BLACKBOXES BLOCKS PARSE_LIBS MACROS SDC_FILE CLOCK_PERIOD ABC_DELAY FLOORPLAN_TCL \
+  DIE_WIDTH DIE_HEIGHT BAND_HEIGHT PARTITION_WEST PARTITION_EAST CHANNEL MIN_ROUTING_LAYER MAX_ROUTING_LAYER PDN_TCL CTS_TCL SCAN_CHAINS PLACE_DENSITY PORT_REGISTERS

@@ -18,6 +18,8 @@ module fie_accumulator
   output logic [63:0]                   read_word,
 
   output logic                          busy,
+  output logic                          busy_set,
+  output logic                          busy_clear,
   output logic                          window_done
 );
 
@@ -136,7 +138,11 @@ module fie_accumulator
   end
 
   // busy window, first slot-0 sum in the input register to the last slot write
+  // busy_set and busy_clear come straight from registers, so that the ingest
+  // keeps its own copy of busy beside the feature buffer (see fie_ingest).
   assign window_end = sum_valid & (sum_item == LAST_ITEM);
+  assign busy_set = leaf_valid_in[0] & (item_count == '0);
+  assign busy_clear = window_end;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -144,9 +150,9 @@ module fie_accumulator
       window_done <= 1'b0;
     end else begin
       window_done <= window_end;
-      if (leaf_valid_in[0] & (item_count == '0)) begin
+      if (busy_set) begin
         busy <= 1'b1;
-      end else if (window_end) begin
+      end else if (busy_clear) begin
         busy <= 1'b0;
       end
     end

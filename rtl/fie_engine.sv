@@ -113,6 +113,8 @@ module fie_engine
 
   // accumulator and score port
   logic                          accumulator_busy;
+  logic                          accumulator_busy_set;
+  logic                          accumulator_busy_clear;
   logic                          window_done;
   logic [63:0]                   read_word;
   logic                          score_read;
@@ -167,7 +169,8 @@ module fie_engine
     .write_bank       (write_bank),
     .write_sample     (write_sample),
     .write_data       (write_data),
-    .accumulator_busy (accumulator_busy),
+    .accumulator_busy_set   (accumulator_busy_set),
+    .accumulator_busy_clear (accumulator_busy_clear),
     .tag_write        (tag_write),
     .tag_bank         (tag_bank),
     .tag_sample       (tag_sample),
@@ -592,6 +595,8 @@ module fie_engine
     .score_sample  (score_sample),
     .read_word     (read_word),
     .busy          (accumulator_busy),
+    .busy_set      (accumulator_busy_set),
+    .busy_clear    (accumulator_busy_clear),
     .window_done   (window_done)
   );
 

@@ -19,7 +19,8 @@ module fie_ingest
   output logic [5:0]   write_sample,
   output logic [255:0] write_data,
 
-  input  logic         accumulator_busy,
+  input  logic         accumulator_busy_set,
+  input  logic         accumulator_busy_clear,
   output logic         tag_write,
   output logic         tag_bank,
   output logic [5:0]   tag_sample,
@@ -73,6 +74,25 @@ module fie_ingest
   logic [6:0]   fill_count;
   logic [1:0]   bank_busy;
   logic         bank_free;
+
+  // the accumulator's busy window, as a copy of its register
+  // The accumulator lies at the far end of the strip. Its busy register used
+  // to feed the tag write, the pop and the feature buffer's write enable
+  // here, a path across the strip with logic on both ends. This copy is
+  // updated from the same set and clear terms, so it equals the accumulator's
+  // register in every cycle, and only the set and clear terms cross the strip.
+  // Synthesis keeps it apart from the accumulator's register (KEEP_APART).
+  logic         accumulator_busy;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      accumulator_busy <= 1'b0;
+    end else if (accumulator_busy_set) begin
+      accumulator_busy <= 1'b1;
+    end else if (accumulator_busy_clear) begin
+      accumulator_busy <= 1'b0;
+    end
+  end
 
   // port side
   assign commit = arrival_valid & arrival_ready;

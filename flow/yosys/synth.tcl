@@ -49,6 +49,29 @@ foreach module $::env(BLACKBOXES) {
   }
 }
 
+# registers kept apart
+# Flat synthesis merges registers that hold equal values, such as the
+# command registers of the four S1 stations, which serve four partitions
+# along the strip, or the ingest's copy of the accumulator's busy register.
+# Each register named by a pattern in KEEP_APART (flattened names) is kept
+# as its own flop.
+foreach name {KEEP_APART KEEP_COUNTS} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) ""
+  }
+}
+if {[llength $::env(KEEP_APART)]} {
+  yosys proc
+  yosys flatten
+  foreach pattern $::env(KEEP_APART) {
+    set registers [tee -q -s result.string select -list w:$pattern %ci1 t:\$dff t:\$sdff t:\$dffe t:\$sdffe %u %u %u %i]
+    if {[string trim $registers] eq ""} {
+      error "synth: no register matches KEEP_APART pattern $pattern"
+    }
+    setattr -set keep 1 w:$pattern %ci1 t:\$dff t:\$sdff t:\$dffe t:\$sdffe %u %u %u %i
+  }
+}
+
 # generic synthesis
 set kogge_stone $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $top -flatten -noabc -run :fine -extra-map $kogge_stone
@@ -62,6 +85,19 @@ opt -purge
 # so equivalence and scan reports can match registers by name.
 splitnets
 yosys rename -wire -suffix _reg {t:$_DFF*} {t:$_SDFF*}
+
+# registers kept apart, counted
+# KEEP_COUNTS gives PATTERN=COUNT for flop names that must survive as that
+# many flops.
+foreach entry $::env(KEEP_COUNTS) {
+  lassign [split $entry =] pattern count
+  set names [split [string trim [tee -q -s result.string select -list "c:$pattern"]] \n]
+  set found [llength [lsearch -all -inline -not $names ""]]
+  if {$found != $count} {
+    error "synth: $found flops match $pattern, $count expected"
+  }
+  puts "synth: $found flops match $pattern"
+}
 
 # flops
 dfflibmap -liberty $flop_lib {*}$dont_use
