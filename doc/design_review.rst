@@ -139,6 +139,7 @@ named as in ``tb/fie_engine_tb.sv``.
      - medium
      - The ``clk`` side queues batch-done events and flips the toggle at most
        once in 32 cycles, more than three ring periods.
-     - ``test=reload`` and ``test=stalls`` read ``batch_count``. No run yet
-       ends two batches within one ring period on purpose, so the case is
-       open in the bench.
+     - ``test=reload``, at its end (a full batch's last score held until a
+       short batch is scored behind it, both ending 1 to 3 cycles apart at
+       five ``ring_clk`` phases, reading ``batch_count``). The same pairs run
+       alone as ``test=s4``, which is not in the listed runs.

@@ -992,6 +992,9 @@ module fie_engine_tb;
     read_status();
     if (last_count != batch_ends.size())
       fail($sformatf("batch_count %0d after %0d batches", last_count, batch_ends.size()));
+
+    // the bench holds twelve runs, so the S4 pairs follow the reload here
+    close_pairs();
   endtask
 
   // back-pressure, ingest gaps and base-score updates at random times
@@ -1320,6 +1323,44 @@ module fie_engine_tb;
       fail("error flags did not hold");
   endtask
 
+  // two batches ending a few cycles apart, released at several phases of ring_clk
+  task automatic test_s4();
+    bring_up(32'h0000_0504);
+    close_pairs();
+  endtask
+
+  task automatic close_pairs();
+    int sizes [5] = '{1, 2, 1, 3, 1};
+    int phases [5] = '{0, 2, 4, 6, 8};
+    int held;
+    longint gap;
+    foreach (sizes[pair]) begin
+      held = batch_total;
+      hold_last_of = held;
+      push_batch(BATCH, 0);
+      push_batch(sizes[pair], 1);
+      wait_closed(held + 1);
+
+      // the held batch's last score waits on the port while the short batch is scored behind it
+      while (!(hold_score() && score_valid))
+        @(negedge clk);
+      wait_until_cycle(cycle_at(batch_first_at[held]) + BATCH_CYCLES + 1000);
+
+      @(posedge ring_clk);
+      repeat (phases[pair]) @(posedge clk);
+      hold_last_of = -1;
+      wait_batch_done(held + 1);
+      gap = cycle_at(batch_last_at[held + 1]) - cycle_at(batch_last_at[held]);
+      $display("batches %0d and %0d (%0d samples) ended %0d cycles apart, released %0d cycles after a ring_clk edge", held, held + 1, sizes[pair], gap, phases[pair]);
+      if (gap < 1 || gap >= 10)
+        fail($sformatf("batches %0d and %0d ended %0d cycles apart, not within one ring period", held, held + 1, gap));
+
+      read_status();
+      if (last_count != batch_ends.size())
+        fail($sformatf("batch_count %0d after %0d batches", last_count, batch_ends.size()));
+    end
+  endtask
+
   // watchdog
   initial begin
     realtime limit_ns;
@@ -1417,6 +1458,7 @@ module fie_engine_tb;
       "r3": test_r3();
       "r4": test_r4();
       "errors": test_errors();
+      "s4": test_s4();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     wait_idle();
