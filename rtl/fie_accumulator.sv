@@ -47,6 +47,11 @@ module fie_accumulator
   logic [ITEM_BITS-1:0]                sum_item;
   logic [31:0]                         sum_score;
 
+  logic                                tag_write_q;
+  logic                                tag_bank_q;
+  logic [5:0]                          tag_sample_q;
+  logic [15:0]                         tag_value_q;
+
   logic                                accumulate_read;
   logic                                window_end;
 
@@ -158,22 +163,55 @@ module fie_accumulator
     end
   end
 
-  // port arbitration, the accumulation owns both ports inside its window
+  // tag writes, registered beside the memory
+  // The ingest lies at the far end of the strip, so its tag write is
+  // registered here and reaches the memory a cycle later. The ingest writes
+  // only while busy is low, so a registered write lands at the latest in the
+  // first cycle of a busy window, three cycles ahead of the window's first
+  // sum write.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tag_write_q <= 1'b0;
+    end else begin
+      tag_write_q <= tag_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_write) begin
+      tag_bank_q <= tag_bank;
+      tag_sample_q <= tag_sample;
+      tag_value_q <= tag_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(sum_valid && tag_write_q));
+    end
+  end
+
+  // port arbitration
+  // The accumulation owns the read port inside its window. The write port
+  // goes to a sum whenever there is one, which happens only inside the window.
   always_comb begin
     if (busy) begin
       rf_ren = accumulate_read;
       rf_raddr = input_item[5:0];
-      rf_wen = sum_valid;
+    end else begin
+      rf_ren = score_read;
+      rf_raddr = score_sample;
+    end
+    if (sum_valid) begin
+      rf_wen = 1'b1;
       rf_waddr = sum_item[5:0];
       rf_wdata = {32'h0, sum_score};
       rf_wmask = {32'h0, 32'hffff_ffff};
     end else begin
-      rf_ren = score_read;
-      rf_raddr = score_sample;
-      rf_wen = tag_write;
-      rf_waddr = tag_sample;
-      rf_wdata = {tag_value, tag_value, 32'h0};
-      rf_wmask = tag_bank ? {16'hffff, 48'h0} : {16'h0, 16'hffff, 32'h0};
+      rf_wen = tag_write_q;
+      rf_waddr = tag_sample_q;
+      rf_wdata = {tag_value_q, tag_value_q, 32'h0};
+      rf_wmask = tag_bank_q ? {16'hffff, 48'h0} : {16'h0, 16'hffff, 32'h0};
     end
   end
 
