@@ -23,8 +23,8 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 .PHONY: all synth floorplan pdn place abstract views check check-stage clean FORCE
 
 all:
-	$(MAKE) LEVEL=fie_cluster place check
-	$(MAKE) LEVEL=fie_engine place
+	$(MAKE) LEVEL=fie_cluster gds check
+	$(MAKE) LEVEL=fie_engine gds
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -108,8 +108,8 @@ $(BUILD_DIR)/4_place.odb: $(STAMPS_DIR)/place
 	  > $(LOGS_DIR)/4_place_image.log 2>&1 && test -s $(REPORTS_DIR)/place.png || \
 	  { echo "$(LEVEL): layout picture failed, see $(LOGS_DIR)/4_place_image.log"; rm -f $@; exit 1; }
 
-# abstract for the level above, from the placed database until routing exists
-ABSTRACT_ODB ?= $(BUILD_DIR)/4_place.odb
+# abstract for the level above, from the routed database
+ABSTRACT_ODB ?= $(BUILD_DIR)/6_final.odb
 
 $(STAMPS_DIR)/abstract: $(ABSTRACT_ODB) FORCE
 	$(call update_stamp,$< flow/scripts/abstract.tcl,TOP)
@@ -146,7 +146,15 @@ clean:
 
 FORCE:
 
+# clock tree, routing, final database and layout
+include flow/stages.mk
+
 # checks of every landing, the README's test command
 .PHONY: ci
 ci:
 	bash flow/ci.sh
+
+# both levels to GDS, the sign-off of each and the project's own checks
+.PHONY: signoff
+signoff:
+	bash flow/signoff.sh

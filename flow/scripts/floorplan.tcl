@@ -40,7 +40,11 @@ set die_width [expr {round($die_width / $width_step) * $width_step}]
 set die_height [expr {round($die_width * $ratio / $height_step) * $height_step}]
 
 # the node store columns set a floor on the height
-set column_height 0.0
+# Stacked memories keep two rows apart. Abutted, the pins at the bottom of
+# the upper one could only be reached by M4 wires that break spacing to the
+# obstruction of the lower one.
+set stack_gap 0.54
+set column_height [expr {3 * $stack_gap}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
     set column_height [expr {$column_height + [um [[$inst getMaster] getHeight]] / 2.0}]
@@ -116,7 +120,7 @@ foreach entry $stores {
   set master [$inst getMaster]
   set width [um [$master getWidth]]
   set height [um [$master getHeight]]
-  set y [expr {$core_lly + ($index % 4) * $height}]
+  set y [expr {$core_lly + ($index % 4) * ($height + $stack_gap)}]
   if {$index < 4} {
     place_macro -macro_name [$inst getName] -location [list $core_llx $y] -orientation MY
   } else {
@@ -135,7 +139,7 @@ foreach entry [macros_of fakeregfile_128x64 {u_rf(\d+)}] {
   set master [$inst getMaster]
   set width [um [$master getWidth]]
   set height [um [$master getHeight]]
-  set y [expr {$center_y + ($index % 2 - 1) * $height}]
+  set y [expr {$center_y + ($index % 2) * $stack_gap / 2.0 + ($index % 2 - 1) * ($height + $stack_gap / 2.0)}]
   if {$index < 2} {
     place_macro -macro_name [$inst getName] -location [list [expr {$center_x - $width}] $y] -orientation R0
   } else {

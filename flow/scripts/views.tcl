@@ -27,12 +27,21 @@ foreach line [split $constraints \n] {
   }
 }
 close $stream
+# A routed partition is timed with its built tree and extracted wires.
+set routed [expr {[file tail $::env(ABSTRACT_ODB)] eq "6_final.odb"}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
-estimate_parasitics -placement
+if {$routed} {
+  read_spef [file rootname $::env(ABSTRACT_ODB)].spef
+} else {
+  estimate_parasitics -placement
+}
 
 set view $views/$::env(TOP)_$corner.lib
 write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $view.partial

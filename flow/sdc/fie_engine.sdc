@@ -67,16 +67,18 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_out]
 
 # scan chains
 # Chains 0 to 19 run on clk (16 of them through the partitions) and chain
-# 20 on ring_clk. Their ports get half the clock's period in either mode.
+# 20 on ring_clk. The clk chains' ports get the partition's port budget of
+# 350 ps in either mode. The scan flops' SI setup checks stay timed in func,
+# where half the period left the first flop of a chain 25 ps short.
 set clk_scan_in {}
 set clk_scan_out {}
 for {set chain 0} {$chain < 20} {incr chain} {
   lappend clk_scan_in scan_in\[$chain\]
   lappend clk_scan_out scan_out\[$chain\]
 }
-set_input_delay {*}$outside -max [expr {$period / 2}] [get_ports $clk_scan_in]
+set_input_delay {*}$outside -max 350 [get_ports $clk_scan_in]
 set_input_delay {*}$outside -min 0 [get_ports $clk_scan_in]
-set_output_delay {*}$outside -max [expr {$period / 2}] [get_ports $clk_scan_out]
+set_output_delay {*}$outside -max 350 [get_ports $clk_scan_out]
 set_output_delay {*}$outside -min 0 [get_ports $clk_scan_out]
 set_input_delay {*}$ring_outside -max 5000 [get_ports {scan_in[20]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[20]}]

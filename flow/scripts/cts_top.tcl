@@ -1,0 +1,314 @@
+source flow/scripts/load.tcl
+source flow/scripts/report.tcl
+
+# slow and fast corners
+read_db $build/4_place.odb
+define_corners slow fast
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach corner {slow fast} {
+  foreach lib [concat $::env(LIB_FILES_[string toupper $corner]) $::env(MACRO_LIBS) \
+      [string map [list _slow.lib _$corner.lib] $::env(BLOCK_LIBS)]] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock M4-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_PLACE)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# macro and partition clock pins off the tree
+# The memories and the partitions get branches of their own once the
+# register tree is built.
+set memory_clocks {}
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  # a partition's abstract marks no pin as a clock, so its clk is found by name
+  set partition [expr {[[$inst getMaster] getName] in $::env(BLOCKS)}]
+  foreach iterm [$inst getITerms] {
+    set clock [expr {$partition ? [[$iterm getMTerm] getName] eq "clk" : [$iterm isClocked]}]
+    if {$clock && [$iterm getNet] ne "NULL"} {
+      if {$partition} {
+        lappend partition_pins $iterm
+      } else {
+        dict lappend memory_clocks $inst [list [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+      }
+      $iterm disconnect
+    }
+  }
+}
+
+# register trees
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+
+proc arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc place_beside {inst iterm} {
+  lassign [$iterm getAvgXY] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc register_mean {} {
+  set total 0.0
+  set pins [all_registers -clock [get_clocks clk] -clock_pins]
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# partition tree
+# The partitions hang on a tree of their own, fed from the clock port ahead
+# of the register tree, so that each partition's pin can be clocked earlier
+# than the top's registers by the partition's own insertion delay (its
+# registers' mean latency at the slow corner, from its routed build).
+set port_net [[$block findBTerm clk] getNet]
+set register_root ""
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set register_root $iterm
+  }
+}
+if {$register_root eq ""} {
+  error "cts: no register tree on the clock port"
+}
+proc clock_buffer {name master driver_net location} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block clknet_[string range $name 7 end]]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $driver_net
+  [$inst findITerm Y] connect $net
+  $inst setSourceType TIMING
+  lassign $location x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# The tree is built by hand: a root in the middle of the partitions, one
+# buffer between each pair of neighbouring partitions and one beside each
+# partition's pin, so that every partition sees the same three stages.
+# (The tree builder stopped with CTS-0065 on these four far sinks.)
+set sorted {}
+foreach iterm $partition_pins {
+  lassign [$iterm getAvgXY] found x y
+  lappend sorted [list $x $y $iterm]
+}
+set sorted [lsort -real -index 0 $sorted]
+set root_x 0.0
+foreach entry $sorted {
+  set root_x [expr {$root_x + [lindex $entry 0] / double([llength $sorted])}]
+}
+set partition_root [clock_buffer clkbuf_partitions BUFx12_ASAP7_75t_L $port_net \
+  [list $root_x [lindex $sorted 0 1]]]
+set partition_net [[$partition_root findITerm Y] getNet]
+set pair 0
+for {set index 0} {$index < [llength $sorted]} {incr index 2} {
+  set members [lrange $sorted $index [expr {$index + 1}]]
+  set mid_x 0.0
+  foreach member $members {
+    set mid_x [expr {$mid_x + [lindex $member 0] / double([llength $members])}]
+  }
+  set mid [clock_buffer clkbuf_partitions_pair_$pair BUFx12_ASAP7_75t_L $partition_net \
+    [list $mid_x [lindex $members 0 1]]]
+  foreach member $members {
+    lassign $member x y iterm
+    set leaf [clock_buffer clkbuf_partitions_[[$iterm getInst] getName] BUFx12_ASAP7_75t_L \
+      [[$mid findITerm Y] getNet] [list $x $y]]
+    $iterm disconnect
+    $iterm connect [[$leaf findITerm Y] getNet]
+  }
+  incr pair
+}
+global_connect
+detailed_placement
+
+set insertion {}
+foreach name $::env(BLOCKS) {
+  set stream [open build/$name/reports/final_clock.rpt]
+  set text [read $stream]
+  close $stream
+  if {![regexp {registers,slow\s+\d+ pins\s+latency min\s+\S+\s+mean\s+(\S+)} $text -> mean]} {
+    error "cts: no slow register latency in build/$name/reports/final_clock.rpt"
+  }
+  dict set insertion $name $mean
+}
+
+# delay chains
+# Whichever side is early, the register tree or the partition tree, gets a
+# chain of buffers at its root, sized from the measured lateness and then
+# once more from the chain's own delay.
+set_propagated_clock [all_clocks]
+proc lateness {} {
+  set late {}
+  foreach iterm $::partition_pins {
+    set name [[[$iterm getInst] getMaster] getName]
+    lappend late [expr {[arrival $iterm] + [dict get $::insertion $name] - [register_mean]}]
+  }
+  return [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+}
+
+proc add_chain {iterm count prefix} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set net [$iterm getNet]
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] ${prefix}_$index]
+    set wire [odb::dbNet_create $block ${prefix}_net_$index]
+    $wire setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $wire
+    $iterm connect $wire
+    $buffer setSourceType TIMING
+    place_beside $buffer $iterm
+    set net $wire
+  }
+}
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set late [lateness]
+puts [format "cts: partitions %.1f ps late against the top's registers" $late]
+set step 14.0
+foreach round {1 2} {
+  set count [expr {int(round(abs($late) / $step))}]
+  if {$count == 0} {
+    break
+  }
+  if {$late > 0} {
+    add_chain $register_root $count clkdly_registers_$round
+  } else {
+    add_chain [$partition_root findITerm A] $count clkdly_partitions_$round
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  set before $late
+  set late [lateness]
+  set step [expr {max(5.0, abs($before - $late) / $count)}]
+  puts [format "cts: %d delay buffers, partitions now %.1f ps late" $count $late]
+}
+
+# memory clocks on the register tree
+# Each memory's clock pins join the leaf net of the register tree that is
+# earliest among those driven within 80 um of the pin. Branches of their own
+# from a net higher up needed a long wire, which clocked the accumulator
+# 250 ps after the registers and left 200 ps of hold to repair at its inputs.
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$flops} {
+    lassign [$driver getAvgXY] found x y
+    lappend leaves [list $net [arrival $driver] $x $y]
+  }
+}
+if {![llength $leaves]} {
+  error "cts: no leaf nets of the register tree"
+}
+set reach [expr {80 * [$block getDbUnitsPerMicron]}]
+dict for {inst pins} $memory_clocks {
+  set pin [$inst findITerm [lindex $pins 0 0]]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set closest ""
+  foreach leaf $leaves {
+    lassign $leaf net time x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$closest eq "" || $distance < $closest_distance} {
+      set closest $net
+      set closest_distance $distance
+    }
+    if {$distance <= $reach && ($best eq "" || $time < $best_time)} {
+      set best $net
+      set best_time $time
+    }
+  }
+  set tap [expr {$best eq "" ? $closest : $best}]
+  foreach entry $pins {
+    [$inst findITerm [lindex $entry 0]] connect $tap
+  }
+}
+estimate_parasitics -placement
+set mean [register_mean]
+dict for {inst pins} $memory_clocks {
+  set pin [$inst findITerm [lindex $pins 0 0]]
+  puts [format "cts: %s on %s, %.1f ps against the registers' mean" [$inst getName] \
+    [[$pin getNet] getName] [expr {[arrival $pin] - $mean}]]
+}
+
+# constraints after the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# timing repair
+# scan_en is released so that repair also sees the shift paths. Hold gets
+# 10 ps beyond the constraints at every corner.
+unset_case_analysis [get_ports scan_en]
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 10
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+proc report_corners {file} {
+  set stream [open $file w]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $stream [format "%-5s setup wns %7.1f ps  tns %9.1f ps  hold wns %7.1f ps" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  close $stream
+}
+report_corners $reports/cts_corners_scan.rpt
+
+# clock tree
+set file $reports/cts_clock.rpt
+set stream [open $file w]
+puts $stream [format "partitions %.1f ps late against the registers' mean at the slow corner" [lateness]]
+foreach iterm $partition_pins {
+  puts $stream [format "%-12s clock pin at %.1f ps, slow corner" [[$iterm getInst] getName] [arrival $iterm]]
+}
+puts $stream [format "registers    mean %.1f ps, slow corner" [register_mean]]
+close $stream
+foreach corner {slow fast} {
+  tee -quiet -append -file $file "report_clock_skew -scenes $corner -digits 1"
+}
+
+set_case_analysis 0 [get_ports scan_en]
+report_corners $reports/cts_corners.rpt
+report_stage cts
+puts [exec cat $reports/cts_corners.rpt $reports/cts_corners_scan.rpt $reports/cts_clock.rpt]
+
+write_stage $build/5_cts.odb

@@ -1,0 +1,54 @@
+.PHONY: cts route finish gds
+
+cts: $(BUILD_DIR)/5_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+finish: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
+
+# every corner's view of the partitions
+BLOCK_VIEWS := $(BLOCK_LIBS) $(BLOCK_LIBS:_slow.lib=_fast.lib) $(BLOCK_LIBS:_slow.lib=_typical.lib)
+
+# clock tree, with timing repair at the slow and fast corners
+# A level's own script only, never one exported from the level above. The
+# top reads the partitions' insertion delays from their clock reports.
+CTS_TCL := $(if $(filter file,$(origin CTS_TCL)),$(CTS_TCL),flow/scripts/cts.tcl)
+CTS_SCRIPTS := $(CTS_TCL) flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE)
+BLOCK_CLOCKS := $(foreach b,$(BLOCKS),build/$(b)/reports/final_clock.rpt)
+
+$(STAMPS_DIR)/cts: $(BUILD_DIR)/4_place.odb $(BLOCK_LIBS) FORCE
+	$(call update_stamp,$< $(BLOCK_VIEWS) $(BLOCK_CLOCKS) $(CTS_SCRIPTS) $(STAGE_COMMON),$(PLATFORM_VARS) $(LEVEL_VARS))
+
+$(BUILD_DIR)/5_cts.odb: $(STAMPS_DIR)/cts
+	$(call run_stage,5_cts,$(OPENROAD) $(CTS_TCL))
+
+# global route with repair, fill, detailed route
+ROUTE_SCRIPTS := flow/scripts/route.tcl flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE)
+
+$(STAMPS_DIR)/route: $(BUILD_DIR)/5_cts.odb FORCE
+	$(call update_stamp,$< $(BLOCK_VIEWS) $(ROUTE_SCRIPTS) $(STAGE_COMMON),$(PLATFORM_VARS) $(LEVEL_VARS))
+
+$(BUILD_DIR)/5_route.odb: $(STAMPS_DIR)/route
+	$(call run_stage,5_route,$(OPENROAD) flow/scripts/route.tcl)
+
+# final checks, database, DEF and netlist
+FINISH_SCRIPTS := flow/scripts/finish.tcl flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE)
+
+$(STAMPS_DIR)/finish: $(BUILD_DIR)/5_route.odb FORCE
+	$(call update_stamp,$< $(BLOCK_VIEWS) $(FINISH_SCRIPTS) $(STAGE_COMMON),$(PLATFORM_VARS) $(LEVEL_VARS))
+
+$(BUILD_DIR)/6_final.odb: $(STAMPS_DIR)/finish
+	$(call run_stage,6_finish,$(OPENROAD) flow/scripts/finish.tcl)
+
+$(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb
+
+# layout, merged with the cells' and the partitions' GDS
+BLOCK_GDS := $(foreach b,$(BLOCKS),build/$(b)/6_final.gds)
+
+$(BLOCK_GDS): build/%/6_final.gds: FORCE
+	$(MAKE) LEVEL=$* gds
+
+$(STAMPS_DIR)/gds: $(BUILD_DIR)/6_final.def $(BLOCK_GDS) FORCE
+	$(call update_stamp,$< $(BLOCK_GDS) flow/scripts/gds.py $(STAGE_COMMON),$(PLATFORM_VARS) $(LEVEL_VARS))
+
+$(BUILD_DIR)/6_final.gds: $(STAMPS_DIR)/gds
+	$(call run_stage,6_gds,klayout -zz -r flow/scripts/gds.py)
