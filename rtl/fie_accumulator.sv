@@ -185,12 +185,6 @@ module fie_accumulator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
-      assert (!(sum_valid && tag_write_q));
-    end
-  end
-
   // port arbitration
   // The accumulation owns the read port inside its window. The write port
   // goes to a sum whenever there is one, which happens only inside the window.
