@@ -618,9 +618,12 @@ Top
 ~~~
 
 The top is a strip of 725 x 236 um (3.1:1), laid out west to east in data
-flow order. Its width is 55 + 4 x 151 + 3 x 12 + 30 = 725 um, and its height
-is the 36 um band plus the 196 um partitions plus 4 um. When the partition
-outline changes, the strip follows.
+flow order. Its width was planned as 55 + 4 x 151 + 3 x 12 + 30 = 725 um,
+and its height as the 36 um band plus the 196 um partitions plus 4 um. The
+strip was kept when the partition came out smaller (148.6 x 192.2 um). The
+four copies stand centred between x = 55 and 695 um, from 59.76 to 690.05
+um, with channels of 11.95 um (the placement grid of 0.144 um rounds 12 um
+down), and 7.7 um of height is left above them.
 
 .. list-table::
    :header-rows: 1
@@ -637,7 +640,8 @@ outline changes, the strip follows.
    * - partitions
      - 55 to 695
      - 36 to 232
-     - ``u_cluster0`` to ``u_cluster3``, 151 um wide with 12 um channels
+     - ``u_cluster0`` to ``u_cluster3``, 148.6 um wide with 11.95 um
+       channels
    * - east block
      - 695 to 725
      - 36 to 236
@@ -682,6 +686,16 @@ partition's own insertion delay, taken from its routed abstract. S1 and the
 then see the same edge. A tree balanced only to the ``clk`` pins would leave
 the partition's insertion delay as skew on 4 x 538 + 4 x 20 = 2,232 short
 hops, and each would need hold repair at FF.
+
+As built, the partitions hang on a tree of their own, fed from the clock
+port ahead of the top's register tree: a root in the middle of the four
+pins, a buffer between each pair of neighbours and one beside each pin. The
+partition's insertion delay is its registers' mean latency at SS from its
+routed build, 233.7 ps in the first routed partition. Whichever tree is early then
+gets a chain of buffers at its root until a partition's pin plus its
+insertion delay matches the mean of the top's registers at SS. The memories
+at the top join the earliest leaf net of the register tree within 80 um of
+their clock pin.
 
 Budgets
 -------

@@ -1,4 +1,4 @@
-.PHONY: cts route finish gds
+.PHONY: cts route finish gds image
 
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/5_route.odb
@@ -52,3 +52,11 @@ $(STAMPS_DIR)/gds: $(BUILD_DIR)/6_final.def $(BLOCK_GDS) FORCE
 
 $(BUILD_DIR)/6_final.gds: $(STAMPS_DIR)/gds
 	$(call run_stage,6_gds,klayout -zz -r flow/scripts/gds.py)
+
+# picture of the routed layout
+image: $(REPORTS_DIR)/final.png
+
+$(REPORTS_DIR)/final.png: $(BUILD_DIR)/6_final.odb flow/scripts/save_final_image.tcl
+	@rm -f $@
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -gui flow/scripts/save_final_image.tcl \
+	  > $(LOGS_DIR)/6_final_image.log 2>&1 && test -s $@

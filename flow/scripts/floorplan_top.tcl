@@ -61,14 +61,27 @@ set needed [expr {$count * $width + ($count - 1) * $::env(CHANNEL)}]
 if {$needed > $span || $band + $height > $core_ury} {
   error "floorplan_top: $count partitions of $width x $height um need $needed um of $span"
 }
+# place_macro snaps each copy to a 0.144 um grid, which can widen a channel
+# past its limit, so a copy that lands too far east moves back one step.
 set x [expr {$::env(PARTITION_WEST) + ($span - $needed) / 2.0}]
 set channels {}
+set east ""
+set step [expr {round(0.144 * [$block getDbUnitsPerMicron])}]
 foreach entry $partitions {
   set inst [lindex $entry 1]
   place_macro -macro_name [$inst getName] -location [list $x $band] -orientation R0
-  set box [$inst getBBox]
-  lappend channels [um [$box xMax]]
-  set x [expr {$x + $width + $::env(CHANNEL)}]
+  if {$east ne "" && [um [[$inst getBBox] xMin]] - $east > $::env(CHANNEL)} {
+    lassign [$inst getLocation] left bottom
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$left - $step}] $bottom
+    $inst setPlacementStatus LOCKED
+  }
+  set east [um [[$inst getBBox] xMax]]
+  if {[llength $channels] && [um [[$inst getBBox] xMin]] - [lindex $channels end] > $::env(CHANNEL)} {
+    error "floorplan_top: channel west of [$inst getName] wider than $::env(CHANNEL) um"
+  }
+  lappend channels $east
+  set x [expr {$east + $::env(CHANNEL)}]
 }
 set report [open $reports/floorplan.txt w]
 puts $report [format "die %.3f x %.3f um, band %s um" $die_width $die_height $band]
