@@ -878,7 +878,7 @@ runs are selected with ``+test=NAME``.
 The broadcast and leaf-return latencies are measured by the project's own
 flat-netlist simulation (the top's final netlist with the four partitions'
 final netlists), which must give the same cycle counts in all four
-placements. That script is not written yet. A synthesis and bench run at ``LANES`` = 4,
+placements (``checks/gatesim/run.sh latency``). A synthesis and bench run at ``LANES`` = 4,
 with the package changed in a copy, is recorded in runs/ (R7).
 
 The project's own scripts cover what the sign-off command does not. They
@@ -891,3 +891,34 @@ routing layers). Port timing and the skew of the port registers are checked
 by the sign-off run (R8, S1). The top's global route and the per-cut signal
 count of the bus plan cover R1, and the hold buffer count at FF is recorded
 in runs/ (R9).
+
+The scripts are ``checks/gatesim/run.sh`` (latency, scan, fourstate) and
+``checks/timing/`` (flat timing, SLVT share, outline and channels), and
+``make signoff`` runs them after the sign-off of both levels.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ecb9098, with the layout outlines as built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - target
+     - as built
+   * - ``fie_cluster``
+     - 1.3:1 at 54% starting utilization
+     - die 148.6 x 192.2 um (1.29:1), core 146.4 x 190.1 um, 54.1% as
+       sized, 56.1% placed and routed (cells, taps and macros)
+   * - ``fie_engine``
+     - strip of about 3:1, channels of at most 12 um
+     - 725 x 236 um (3.07:1), partitions from x = 59.76 to 690.05 um,
+       channels of 11.95 um
+
+From here on an RTL change needs a reason from a report, a review or a
+failing test, and names it in its commit. The changes after the trial
+netlist had such reasons: the ingest's copy of the accumulator's busy
+register and the registered tag write both came from paths across the strip
+in the top's placement and trial clock tree.
+
