@@ -617,13 +617,16 @@ or one in three M5 tracks (48 nm pitch).
 Top
 ~~~
 
-The top is a strip of 725 x 236 um (3.1:1), laid out west to east in data
-flow order. Its width was planned as 55 + 4 x 151 + 3 x 12 + 30 = 725 um,
-and its height as the 36 um band plus the 196 um partitions plus 4 um. The
-strip was kept when the partition came out smaller (148.6 x 192.2 um). The
-four copies stand centred between x = 55 and 695 um, from 59.76 to 690.05
-um, with channels of 11.95 um (the placement grid of 0.144 um rounds 12 um
-down), and 7.7 um of height is left above them.
+The top is a strip of 765 x 236 um (3.24:1), laid out west to east in data
+flow order. It was planned at 725 um, as 55 + 4 x 151 + 3 x 12 + 30, with a
+height of the 36 um band plus the 196 um partitions plus 4 um. The first
+global route of the top at 725 um overflowed by about 2,400 gcells at the
+west end, where the ingest, the feature buffers' pins and S0 meet the band,
+so the west block was widened from 55 to 95 um. The partitions came out
+smaller (148.6 x 192.2 um). The four copies stand centred between x = 95 and
+735 um, from 99.79 to 730.08 um, with channels of 11.95 um (the placement
+grid of 0.144 um rounds 12 um down), and 7.7 um of height is left above
+them.
 
 .. list-table::
    :header-rows: 1
@@ -633,21 +636,21 @@ down), and 7.7 um of height is left above them.
      - y (um)
      - content
    * - west block
-     - 0 to 55
+     - 0 to 95
      - 36 to 236
      - ingest registers at the west pins, the four feature buffers in one
        column (mirrored, pins east)
    * - partitions
-     - 55 to 695
+     - 95 to 735
      - 36 to 232
      - ``u_cluster0`` to ``u_cluster3``, 148.6 um wide with 11.95 um
        channels
    * - east block
-     - 695 to 725
+     - 735 to 765
      - 36 to 236
      - accumulator, score registers at the east pins
    * - south band
-     - 0 to 725
+     - 0 to 765
      - 0 to 36
      - S0 at the west end, broadcast trunk, S1 stations, leaf stations,
        ring, scan, reset and clock distribution
@@ -913,7 +916,7 @@ The RTL is frozen at commit ecb9098, with the layout outlines as built:
        sized, 56.1% placed and routed (cells, taps and macros)
    * - ``fie_engine``
      - strip of about 3:1, channels of at most 12 um
-     - 725 x 236 um (3.07:1), partitions from x = 59.76 to 690.05 um,
+     - 765 x 236 um (3.24:1), partitions from x = 99.79 to 730.08 um,
        channels of 11.95 um
 
 From here on an RTL change needs a reason from a report, a review or a

@@ -40,7 +40,7 @@ export ENGINE_ODB=build/fie_engine/6_final.odb
 export CLUSTER_ODB=build/fie_cluster/6_final.odb
 step "flat timing" env OUT=build/checks/flat_timing checks/timing/flat.sh
 step "SLVT share" env OUT=build/checks/slvt checks/timing/slvt.sh
-step "outline and clocks" env OUT=build/checks/outline checks/timing/outline.sh
+step "outline and clocks" openroad -no_init -no_splash -exit checks/timing/outline.tcl
 step "latency in all four placements" env OUT=build/checks/latency checks/gatesim/run.sh latency
 step "scan shift through every chain" env OUT=build/checks/scan checks/gatesim/run.sh scan
 step "four-state reset" env OUT=build/checks/fourstate checks/gatesim/run.sh fourstate

@@ -22,13 +22,14 @@ $(BUILD_DIR)/5_cts.odb: $(STAMPS_DIR)/cts
 	$(call run_stage,5_cts,$(OPENROAD) $(CTS_TCL))
 
 # global route with repair, fill, detailed route
-ROUTE_SCRIPTS := flow/scripts/route.tcl flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE)
+ROUTE_TCL := $(if $(filter file,$(origin ROUTE_TCL)),$(ROUTE_TCL),flow/scripts/route.tcl)
+ROUTE_SCRIPTS := $(ROUTE_TCL) flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE)
 
 $(STAMPS_DIR)/route: $(BUILD_DIR)/5_cts.odb FORCE
 	$(call update_stamp,$< $(BLOCK_VIEWS) $(ROUTE_SCRIPTS) $(STAGE_COMMON),$(PLATFORM_VARS) $(LEVEL_VARS))
 
 $(BUILD_DIR)/5_route.odb: $(STAMPS_DIR)/route
-	$(call run_stage,5_route,$(OPENROAD) flow/scripts/route.tcl)
+	$(call run_stage,5_route,$(OPENROAD) $(ROUTE_TCL))
 
 # final checks, database, DEF and netlist
 FINISH_SCRIPTS := flow/scripts/finish.tcl flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE)

@@ -49,6 +49,16 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 
+# legalization with a wider reach
+# Buffers that repair puts at the ingest's pins stand behind the feature
+# buffers' column, more than the default reach from the nearest row.
+proc legalize {} {
+  if {[catch {detailed_placement} message]} {
+    puts "legalize: $message, again with a reach of 100 um"
+    detailed_placement -max_displacement {100 100}
+  }
+}
+
 proc arrival {iterm} {
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
@@ -68,19 +78,121 @@ proc register_mean {} {
   return [expr {$total / [llength $pins]}]
 }
 
+# gated branches
+# The tree builder hangs each clock gate on the tree like a register, and the
+# registers behind a gate with a wide subtree came about 125 ps after the
+# rest at FF (wire) and 46 ps before them at SS (cells). Every path from an
+# input port or an ungated register into them then needed hold repair at FF
+# that broke setup at SS. Each gate whose registers are late on average at
+# FF is moved up the tree to the net that takes that lateness off there.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc fast_arrival {name} {
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  return [sta::time_sta_ui [dict get $times clk fast]]
+}
+
+proc gated_sinks {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend pins [string map {\\ {}} [$inst getName]]/CLK
+    } elseif {[regexp {^BUF} $master]} {
+      lappend pins {*}[gated_sinks [[$inst getFirstOutput] getNet]]
+    }
+  }
+  return $pins
+}
+
+set moved 0
+foreach round {1 2} {
+  set fast {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    dict set fast [get_full_name $pin] [sta::time_sta_ui [dict get $corners fast]]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $fast]] / [dict size $fast]}]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set sinks [gated_sinks [[$inst findITerm GCLK] getNet]]
+    if {[llength $sinks] < 8} {
+      continue
+    }
+    # gates of the ring's clock are left as built
+    set total 0.0
+    set counted 0
+    foreach sink $sinks {
+      if {[dict exists $fast $sink]} {
+        set total [expr {$total + [dict get $fast $sink]}]
+        incr counted
+      }
+    }
+    if {$counted < 8} {
+      continue
+    }
+    set late [expr {$total / $counted - $mean}]
+    if {$late < 10.0} {
+      continue
+    }
+    set input [$inst findITerm CLK]
+    set wanted [expr {[fast_arrival [$inst getName]/CLK] - $late}]
+    set best [$input getNet]
+    set best_error $late
+    set net [$input getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set up [$driver getInst]
+      if {![regexp {^BUF} [[$up getMaster] getName]]} {
+        break
+      }
+      set net [[$up findITerm A] getNet]
+      set source [$net getFirstOutput]
+      if {$source eq "NULL"} {
+        break
+      }
+      set error [expr {abs([fast_arrival [[$source getInst] getName]/[[$source getMTerm] getName]] - $wanted)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best ne [$input getNet]} {
+      $input disconnect
+      $input connect $best
+      incr moved
+      puts [format "cts: %s %.1f ps late at FF, moved to %s" [$inst getName] $late [$best getName]]
+    }
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $moved clock gates moved up the tree"
+
 # partition tree
 # The partitions hang on a tree of their own, fed from the clock port ahead
 # of the register tree, so that each partition's pin can be clocked earlier
 # than the top's registers by the partition's own insertion delay (its
 # registers' mean latency at the slow corner, from its routed build).
+# The tree builder leaves two roots on the port, one for the registers and
+# one for the clock gates and memories, and both belong to the register side.
 set port_net [[$block findBTerm clk] getNet]
-set register_root ""
+set register_roots {}
 foreach iterm [$port_net getITerms] {
   if {[$iterm isInputSignal]} {
-    set register_root $iterm
+    lappend register_roots $iterm
   }
 }
-if {$register_root eq ""} {
+if {![llength $register_roots]} {
   error "cts: no register tree on the clock port"
 }
 proc clock_buffer {name master driver_net location} {
@@ -133,7 +245,7 @@ for {set index 0} {$index < [llength $sorted]} {incr index 2} {
   incr pair
 }
 global_connect
-detailed_placement
+legalize
 
 set insertion {}
 foreach name $::env(BLOCKS) {
@@ -160,26 +272,30 @@ proc lateness {} {
   return [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
 }
 
-proc add_chain {iterm count prefix} {
+proc add_chain {iterms count prefix} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set net [$iterm getNet]
+  set net [[lindex $iterms 0] getNet]
   for {set index 0} {$index < $count} {incr index} {
     set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] ${prefix}_$index]
     set wire [odb::dbNet_create $block ${prefix}_net_$index]
     $wire setSigType CLOCK
-    $iterm disconnect
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $wire
-    $iterm connect $wire
+    foreach iterm $iterms {
+      $iterm connect $wire
+    }
     $buffer setSourceType TIMING
-    place_beside $buffer $iterm
+    place_beside $buffer [lindex $iterms 0]
     set net $wire
   }
 }
 
 global_connect
-detailed_placement
+legalize
 estimate_parasitics -placement
 set late [lateness]
 puts [format "cts: partitions %.1f ps late against the top's registers" $late]
@@ -190,12 +306,12 @@ foreach round {1 2} {
     break
   }
   if {$late > 0} {
-    add_chain $register_root $count clkdly_registers_$round
+    add_chain $register_roots $count clkdly_registers_$round
   } else {
-    add_chain [$partition_root findITerm A] $count clkdly_partitions_$round
+    add_chain [list [$partition_root findITerm A]] $count clkdly_partitions_$round
   }
   global_connect
-  detailed_placement
+  legalize
   estimate_parasitics -placement
   set before $late
   set late [lateness]
@@ -275,7 +391,7 @@ repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 10
 global_connect
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

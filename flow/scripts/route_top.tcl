@@ -1,0 +1,131 @@
+source flow/scripts/load.tcl
+source flow/scripts/report.tcl
+
+# slow and fast corners
+read_db $build/5_cts.odb
+define_corners slow fast
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach corner {slow fast} {
+  foreach lib [concat $::env(LIB_FILES_[string toupper $corner]) $::env(MACRO_LIBS) \
+      [string map [list _slow.lib _$corner.lib] $::env(BLOCK_LIBS)]] {
+    read_liberty -corner $corner $lib
+  }
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock M4-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_PLACE)
+
+# legalization with a wider reach
+# Buffers that repair puts at the ingest's pins stand behind the feature
+# buffers' column, more than the default reach from the nearest row.
+proc legalize {} {
+  if {[catch {detailed_placement} message]} {
+    puts "legalize: $message, again with a reach of 100 um"
+    detailed_placement -max_displacement {100 100}
+  }
+}
+
+# global route
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+# The west end of the band stays a little over its capacity after 20 rounds
+# (about 300 gcell overflows after 3, all on M2 and M4), which the detailed
+# router absorbs, so global routing may end congested.
+tee -quiet -file $reports/route_global.rpt \
+  "global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $reports/route_congestion.rpt -verbose"
+
+# repair on global routes
+# scan_en is released for repair, as after the tree. Hold gets 15 ps here,
+# because extraction read the worst hold path 6 ps below its global-route
+# figure.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+legalize
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 15
+global_route -start_incremental
+legalize
+global_route -end_incremental
+global_connect
+estimate_parasitics -global_routing
+
+# antennas
+# The kit's technology LEF has no antenna rules, so the check finds nothing
+# here. Repair uses jumpers, because the cell libraries hold no diode.
+if {[check_antennas -report_file $reports/route_antennas_global.rpt]} {
+  repair_antennas -jumper_only -iterations 3
+}
+
+# fill
+# Filler and decap cells go in before detailed routing, so that the router
+# sees the decaps' M1 and no later cell can come near a finished wire. Every
+# flavour is listed, because a gap is filled to match its neighbours' implant.
+set fillers {}
+foreach flavour $::env(VT_TAGS) {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# detailed route
+# The router stops after 20 passes. A marker between fixed shapes, such as
+# a macro pin against its neighbour's obstruction, would otherwise keep it
+# busy for hours. What is left fails the stage, with the database kept for
+# a look.
+detailed_route -output_drc $reports/route_drc.rpt \
+  -droute_end_iter 20 -drc_report_iter_step 5 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+if {$violations} {
+  write_db $build/5_route_failed.odb
+  error "route: $violations violations left, see $reports/route_drc.rpt and $build/5_route_failed.odb"
+}
+check_antennas -report_file $reports/route_antennas.rpt
+if {![design_is_routed -verbose]} {
+  error "route: unrouted nets"
+}
+write_stage $build/5_route.odb
+
+# timing on extracted parasitics
+# The database is written first, because extraction drops the router's
+# patches. One extraction serves both corners, since the kit has one set of
+# rules, and each corner reads it.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/5_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_route.spef
+}
+
+proc report_corners {file} {
+  set stream [open $file w]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $stream [format "%-5s setup wns %7.1f ps  tns %9.1f ps  hold wns %7.1f ps" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  close $stream
+}
+report_corners $reports/route_corners_scan.rpt
+set_case_analysis 0 [get_ports scan_en]
+report_corners $reports/route_corners.rpt
+report_stage route
+
+set stream [open $reports/route_summary.rpt w]
+puts $stream "router violations $violations"
+close $stream
+tee -quiet -append -file $reports/route_summary.rpt {report_wire_length -detailed_route -summary}
+foreach corner {slow fast} {
+  tee -quiet -append -file $reports/route_summary.rpt "report_clock_skew -scenes $corner -digits 1"
+}
+puts [exec cat $reports/route_corners.rpt $reports/route_corners_scan.rpt $reports/route_summary.rpt]
