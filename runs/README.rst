@@ -50,7 +50,7 @@ rest on the SRAMs' typical-only timing views are estimates.
      - not routed
      - 169,015 core, 2,884 cells, 120,732 macros and partitions
    * - top-place-3
-     - the commit that adds this row
+     - 1269baf
      - ``fie_engine``
      - placement
      - +2.4
@@ -59,3 +59,44 @@ rest on the SRAMs' typical-only timing views are estimates.
      - not routed
      - not routed
      - 169,015 core, 3,169 cells, 120,732 macros and partitions
+   * - cluster-route-1
+     - d1d7671 before the store gap
+     - ``fie_cluster``
+     - detailed route, stopped
+     - +273.5 (tree)
+     - 0
+     - +9.2 (tree, FF)
+     - 0
+     - 12 markers left, 6 of them at abutted node stores
+     - 27,837 core
+   * - cluster-route-2
+     - d1d7671
+     - ``fie_cluster``
+     - GDS and sign-off (OPEN, drop)
+     - +197.1
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0 (router and KLayout deck)
+     - 27,837 core, 1,949 cells, 13,572 macros
+   * - top-trial
+     - scratch copy of d1d7671
+     - ``fie_engine``
+     - clock tree
+     - -25.0
+     - -39.9
+     - +8.5 (FF)
+     - not routed
+     - not routed
+     - 169,015 core
+   * - top-route-1
+     - 0496308 before the strip was widened
+     - ``fie_engine``
+     - global route, stopped
+     - -27.4 (tree)
+     - -106.3 (tree)
+     - +7.5 (tree, FF)
+     - about 2,400 after 3 rounds, west end
+     - not routed
+     - 169,015 core
+

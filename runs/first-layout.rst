@@ -104,3 +104,62 @@ The outline check found the channel between ``u_cluster0`` and
 ``u_cluster1`` at 12.096 um, over the 12 um limit, because ``place_macro``
 snaps each copy to a 0.144 um grid. The floorplan now moves a copy back one
 step when its channel would be too wide: all three channels are 11.952 um.
+
+Top route 1: the west end of the band
+-------------------------------------
+
+At 725 um the top's clock tree came out at -27.4 ps setup (SS) and +7.5 ps
+hold (FF) after repair, and global routing did not converge. A separate
+global route with three rounds showed where::
+
+    Total          8055519       1498567           18.60%            15 / 14 / 2376
+
+with the overflow in the 50 um bins at x = 0 to 100 um and y = 0 to 60 um,
+where the ingest registers, the feature buffers' east-facing pins, S0 and
+the start of the broadcast trunk share the band's west end. The strip was
+widened to 765 um and the west block to 95 um. The same three rounds then
+left 310 overflows, and the flow's ten rounds left 306, on M2 and M4 at the
+corner of the band and ``u_cluster0``, which the top's route script leaves to
+the detailed router.
+
+Top clock tree
+--------------
+
+Three further faults were found on the way and fixed in
+``flow/scripts/cts_top.tcl``:
+
+* The delay chain meant for the registers was put ahead of only one of the
+  two roots that the tree builder leaves on the port (the one for clock
+  gates and memories), which made every gated group late. The chain now
+  moves both roots.
+* Buffers that hold repair puts at the ``in_data`` pins stand behind the
+  feature buffers' column and could not be legalized within the default
+  reach (``DPL-0036``). Legalization now retries with a 100 um reach.
+* The memories were first hung on the earliest leaf net near them, which at
+  the west end was a leaf behind the ingest's clock gate. The zero-delay
+  simulation of the netlist (``checks/gatesim/run.sh latency``) then got 63
+  of 64 scores wrong, while the placed netlist got all 64 right. Each memory
+  now has a BUFx12 fed from an ungated net of the register tree, and the
+  same simulation passes.
+
+After repair the tree reads -72.9 ps setup at SS (TNS -688.8 ps) and -67.9
+ps hold at FF. Setup is short on ``in_data`` into the ingest's entry
+registers, and hold repair stopped at 373 buffers with 1,491 endpoints
+found::
+
+        0 |       0 |       0 |            0 |    +0.0% | -125.473 | -72558.484 | u_ingest.entry_data[197]_reg/D
+    final |       0 |     373 |            0 |    +0.2% | -68.791 | -12892.224 | u_ingest.entry_tag[4]_reg/SI
+
+The entry registers sit behind their clock gates, on a subtree whose delay
+is mostly wire. At FF their clock comes about 125 ps after the registers'
+mean, and at SS about 46 ps before it, because the rest of the tree is
+mostly cells and slows more. With ``in_data`` allowed a minimum input delay
+of 0 and a maximum of 650 ps, the hold padding needed at FF no longer fits
+the setup window at SS. The fix is to load the entry registers through
+plain enables on the ungated tree, or to balance the gated subtree at both
+corners; neither is made in this run.
+
+The partitions' pins came within 0.6 ps of each other, 255 ps ahead of the
+mean of the top's registers at SS against their own insertion delay of
+233.7 ps. The spread of the top's registers is 486.8 to 783.4 ps at SS
+(placement parasitics), far above a balanced tree.

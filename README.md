@@ -2,26 +2,26 @@
 
 Bogan-FIE is the gradient-boosted forest inference engine of a tabular-inference card. One engine holds a model of up to 256 trees of depth 6 over 64 features of 8-bit bins, and scores batches of 64 samples at 32 node evaluations per cycle, a full batch every 3,584 cycles. It is written in SystemVerilog and implemented in ASAP7 at 1.0 GHz as two levels: the top `fie_engine` and the tree-cluster partition `fie_cluster`, which is hardened once and placed four times.
 
-**Status: not signed off.** Both levels are synthesized and placed. Both meet 1.0 GHz at placement with ideal clocks. Clock trees, routing, GDS, the flat run and the full sign-off are still open, as `signoff/pending` lists.
+**Status: not signed off.** Both levels are routed and streamed to GDS, and RTL is frozen (Plan, section RTL freeze). `fie_cluster` is SIGNOFF OPEN: every check passes but the static drop, 1.21% of VDD against the partition's 1.0% share. `fie_engine` has its clock tree with timing open at the ingest's entry registers, and its first detailed route was running at this commit, as the table and `signoff/pending` list.
 
-<img src="runs/fie_cluster_place.png" alt="placed fie_cluster" width="240">
+<img src="runs/fie_cluster_final.png" alt="routed fie_cluster" width="240">
 
-*The placed `fie_cluster` (148.6 x 192.2 um): node stores in two columns facing the central channel, index memories in its middle, lanes and the broadcast register near the south pins.*
+*The routed `fie_cluster` (148.6 x 192.2 um): node stores in two columns facing the central channel, index memories in its middle, lanes and the broadcast registers near the south pins.*
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | placed `fie_cluster` WNS +306 ps, TNS 0 (ideal clocks); placed `fie_engine` WNS +2.4 ps, TNS 0 (ideal clocks) | trial-netlist; top-place-3 |
-| throughput | full batch every 3,584 cycles | 3,584 cycles (`bench_batch_cycles`, RTL) | signoff bench, d1a3d65 |
-| cluster size | about 21,000 cells, 12 macros | 13,682 cells, 12 macros (synthesis) | trial-netlist, 0bc8024 |
-| top size | about 17,000 cells, 5 macros | 13,758 cells, 5 macros (synthesis) | trial-netlist, 0bc8024 |
-| partition outline | 1.3:1, 54% starting utilization | 148.6 x 192.2 um (1.29:1), 54.1% as sized, 55.4% placed | trial-netlist, 0bc8024 |
-| top outline | strip about 3:1, channels at most 12 um | 725 x 236 um, 12 um channels, placed at 73.4% with the partitions | top-place-3 |
-| SLVT share | at most 32% of cells | 0.0% at the placed cluster, 0.4% at the placed top | trial-netlist; top-place-3 |
-| broadcast and leaf-return latency | at most 4 cycles, equal in all four placements | 4 and 4 cycles by construction (RTL); the flat-netlist check is not built yet | open |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | not measured yet | open |
-| flat timing with parasitics | closed across both levels | not run yet | open |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | routed `fie_cluster`: setup +197.1 ps (SS), hold +2.6 ps (FF); `fie_engine` after its clock tree: setup -72.9 ps (SS), hold -67.9 ps (FF), at the ingest's entry registers | cluster-route-2; top-route-2 (clock tree) |
+| throughput | full batch every 3,584 cycles | 3,584 cycles (`bench_batch_cycles`, RTL) | sign-off bench |
+| cluster size | about 21,000 cells, 12 macros | 13,722 cells synthesized, 17,499 placed and routed, 12 macros | cluster-route-2 |
+| top size | about 17,000 cells, 5 macros | 14,003 cells synthesized, 24,081 after its clock tree and repair (without taps), 5 macros | top-route-2 (clock tree) |
+| partition outline | 1.3:1, 54% starting utilization | 148.6 x 192.2 um (1.29:1), 54.1% as sized, 56.1% routed | cluster-route-2 |
+| top outline | strip about 3:1, channels at most 12 um | 765 x 236 um (3.24:1), 11.95 um channels | top-route-2 |
+| SLVT share | at most 32% of cells | 0.31% in the top (clock-tree netlist), 0.00% in the routed partition, 0.08% over the chip | own check, top-route-2 |
+| broadcast and leaf-return latency | at most 4 cycles, equal in all four placements | 4 and 4 edges in all four placements, flat netlist simulation, all 64 scores right | own check |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 1.21% (open); top not measured yet | sign-off runs |
+| flat timing with parasitics | closed across both levels | not run yet on the routed top | own check |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 
@@ -31,12 +31,13 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 |---|---|
 | `rtl/` | the RTL, one module per file, and the wrappers of SRAMs, clock gates and synchronizers |
 | `models/` | behavioral models of the kit's `fakeram7_64x256`, `fakeregfile_128x64` and `fakeregfile_64x64` |
-| `tb/` | the self-checking engine testbench `fie_engine_tb` (12 runs) |
+| `tb/` | the self-checking engine testbench `fie_engine_tb` (12 runs), and the netlist benches in `tb/gate/` |
 | `model/`, `tests/` | the reference model, the case generator `tests/gen_cases.py` and its output in `tests/cases/` |
 | `flow/` | Yosys and OpenROAD scripts by stage, the SDC of each level, settings by level |
 | `signoff/` | sign-off configuration and limits of each level, and the pending list |
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`) and the review table |
-| `runs/` | the table of runs, their records and layout pictures |
+| `checks/` | the project's own checks: netlist simulations (`checks/gatesim/`) and flat timing, SLVT share and outline (`checks/timing/`) |
+| `runs/` | the table of runs, their records, sign-off excerpts and layout pictures |
 
 ## Tools
 
@@ -50,7 +51,9 @@ The test command, as CI runs it:
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, places `fie_cluster` and holds it to the floorplan and scan targets, synthesizes `fie_engine`, and runs `signoff run --early` on both. Other targets, with `LEVEL=fie_cluster` or `LEVEL=fie_engine`:
 
-    make synth | floorplan | pdn | place | abstract | check
+    make synth | floorplan | pdn | place | cts | route | finish | gds | image | abstract | views | check
     make all
+
+`make signoff` rebuilds both levels to GDS, runs `signoff run` on `fie_cluster` and then on `fie_engine` (both modes), and then the project's own checks on the signed-off netlists and parasitics: flat timing across both levels at SS and FF, the flat-netlist latency simulation in all four placements, the scan shift through all 21 chains, the four-state reset simulation, the SLVT share, and the outline, channels and clock figures. Only SIGNOFF PASS from the `signoff` command is sign-off; the own checks cover what it leaves out.
 
 Stages redo only when the content of their inputs changes. `build/` may be a link to a cache folder.
