@@ -320,62 +320,97 @@ foreach round {1 2} {
 }
 
 # memory clocks on the register tree
-# Each memory's clock pins join the leaf net of the register tree that is
-# earliest among those driven within 80 um of the pin. Branches of their own
-# from a net higher up needed a long wire, which clocked the accumulator
-# 250 ps after the registers and left 200 ps of hold to repair at its inputs.
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set flops 0
-  foreach iterm [$net getITerms] {
-    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      incr flops
+# Each memory gets a BUFx12 beside its clock pins, fed from the ungated net of
+# the register tree that passes nearest (within 40 um of one of its pins,
+# wider when none does) and whose arrival puts the memory about 40 ps ahead
+# of the registers' mean at SS. A net behind a clock gate would clock the
+# memory only when the gate is open: the zero-delay netlist simulation caught
+# the feature buffers on the ingest's gated clock, with 63 of 64 scores wrong.
+proc ungated {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return 1
     }
-  }
-  if {$flops} {
-    lassign [$driver getAvgXY] found x y
-    lappend leaves [list $net [arrival $driver] $x $y]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
   }
 }
-if {![llength $leaves]} {
-  error "cts: no leaf nets of the register tree"
+
+set taps {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[$net getSigType] ne "CLOCK" && ![regexp {^(clknet|delaynet)} [$net getName]]} {
+    continue
+  }
+  if {![ungated $net]} {
+    continue
+  }
+  set points {}
+  foreach iterm [$net getITerms] {
+    lappend points [lrange [$iterm getAvgXY] 1 2]
+  }
+  lappend taps [list $net [arrival $driver] $points]
 }
-set reach [expr {80 * [$block getDbUnitsPerMicron]}]
+if {![llength $taps]} {
+  error "cts: no ungated net of the register tree"
+}
+
+set target [expr {[register_mean] - 40.0}]
+set count 0
 dict for {inst pins} $memory_clocks {
   set pin [$inst findITerm [lindex $pins 0 0]]
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
-  set closest ""
-  foreach leaf $leaves {
-    lassign $leaf net time x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$closest eq "" || $distance < $closest_distance} {
-      set closest $net
-      set closest_distance $distance
+  foreach reach {40 80 160 400} {
+    set limit [expr {$reach * [$block getDbUnitsPerMicron]}]
+    foreach tap $taps {
+      lassign $tap net time points
+      set near 0
+      foreach point $points {
+        lassign $point x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) <= $limit} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        continue
+      }
+      set error [expr {abs($time + 45.0 - $target)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $net
+        set best_error $error
+      }
     }
-    if {$distance <= $reach && ($best eq "" || $time < $best_time)} {
-      set best $net
-      set best_time $time
+    if {$best ne ""} {
+      break
     }
   }
-  set tap [expr {$best eq "" ? $closest : $best}]
+  set drive [clock_buffer clkbuf_memory_$count BUFx12_ASAP7_75t_L $best [list $pin_x $pin_y]]
   foreach entry $pins {
-    [$inst findITerm [lindex $entry 0]] connect $tap
+    [$inst findITerm [lindex $entry 0]] connect [[$drive findITerm Y] getNet]
   }
+  incr count
 }
+global_connect
+legalize
 estimate_parasitics -placement
 set mean [register_mean]
 dict for {inst pins} $memory_clocks {
   set pin [$inst findITerm [lindex $pins 0 0]]
-  puts [format "cts: %s on %s, %.1f ps against the registers' mean" [$inst getName] \
-    [[$pin getNet] getName] [expr {[arrival $pin] - $mean}]]
+  set feed [[[$pin getNet] getFirstOutput] getInst]
+  puts [format "cts: %s from %s, %.1f ps against the registers' mean" [$inst getName] \
+    [[[$feed findITerm A] getNet] getName] [expr {[arrival $pin] - $mean}]]
 }
 
 # constraints after the tree
