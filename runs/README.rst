@@ -100,3 +100,13 @@ rest on the SRAMs' typical-only timing views are estimates.
      - not routed
      - 169,015 core
 
+   * - top-route-2
+     - 7d6f686
+     - ``fie_engine``
+     - detailed route (first passes; 11,165 markers after pass 1)
+     - -72.9 (tree)
+     - -688.8 (tree)
+     - -67.9 (tree, FF)
+     - 306 after 10 rounds, band west end
+     - not finished at this commit
+     - 180,529 die

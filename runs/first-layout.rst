@@ -163,3 +163,13 @@ The partitions' pins came within 0.6 ps of each other, 255 ps ahead of the
 mean of the top's registers at SS against their own insertion delay of
 233.7 ps. The spread of the top's registers is 486.8 to 783.4 ps at SS
 (placement parasitics), far above a balanced tree.
+
+Top route 2
+-----------
+
+Global routing ended after ten rounds with 306 gcell overflows (M2 147, M4
+82). The detailed router's first pass left 11,165 markers and took about 30
+minutes on 10 threads, and each following pass about as long, so the routed
+top, its GDS and its first sign-off run were not reached in this session.
+The flat timing, the final-netlist simulations and the top's drop analysis
+wait for it.
