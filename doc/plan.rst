@@ -920,7 +920,14 @@ The RTL is frozen at commit ecb9098, with the layout outlines as built:
        channels of 11.95 um
 
 From here on an RTL change needs a reason from a report, a review or a
-failing test, and names it in its commit. The changes after the trial
+failing test, and names it in its commit. Changes since the freeze:
+
+* The ingest's entry registers load through plain enables instead of two
+  clock gates. The top's clock-tree report showed their gated subtree 125
+  ps after the registers' mean at FF and 46 ps before it at SS, so that
+  ``in_data`` could not meet hold at FF and setup at SS together (run
+  top-route-2 in runs/). The top's layout of this session predates the
+  change. The changes after the trial
 netlist had such reasons: the ingest's copy of the accumulator's busy
 register and the registered tag write both came from paths across the strip
 in the top's placement and trial clock tree.

@@ -156,7 +156,6 @@ module fie_engine
   fie_ingest u_ingest (
     .clk              (clk),
     .reset_n          (reset_n),
-    .scan_en          (scan_en),
     .enable           (shadow_enable),
     .in_valid         (in_valid),
     .in_ready         (in_ready),

@@ -3,7 +3,6 @@ module fie_ingest
 (
   input  logic         clk,
   input  logic         reset_n,
-  input  logic         scan_en,
   input  logic         enable,
 
   input  logic         in_valid,
@@ -47,7 +46,6 @@ module fie_ingest
   logic [15:0]  entry_tag [DEPTH];
   logic         entry_kind [DEPTH];
   logic         entry_last [DEPTH];
-  logic [DEPTH-1:0] entry_clk;
 
   logic         arrival_valid;
   logic         arrival_ready;
@@ -100,24 +98,26 @@ module fie_ingest
 
   // the free entry loads on in_ready alone, so in_valid reaches nothing but a flip-flop.
   // a beat that was not valid is never committed and is overwritten by the next one.
+  // The entries load through plain enables on the ungated clock. Behind clock
+  // gates their clock came 125 ps after the registers' mean at FF and 46 ps
+  // before it at SS, and the hold padding that in_data then needed at FF did
+  // not fit its setup window at SS.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    fie_clock_gate u_entry_gate (
-      .clk     (clk),
-      .enable  (in_ready & (write_index == i[0])),
-      .scan_en (scan_en),
-      .gclk    (entry_clk[i])
-    );
-
+    logic         load;
     logic [255:0] data;
     logic [15:0]  tag;
     logic         kind;
     logic         last;
 
-    always_ff @(posedge entry_clk[i]) begin
-      data <= in_data;
-      tag <= in_tag;
-      kind <= in_kind;
-      last <= in_last;
+    assign load = in_ready & (write_index == i[0]);
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        data <= in_data;
+        tag <= in_tag;
+        kind <= in_kind;
+        last <= in_last;
+      end
     end
 
     assign entry_data[i] = data;
