@@ -103,10 +103,10 @@ rest on the SRAMs' typical-only timing views are estimates.
    * - top-route-2
      - 7d6f686
      - ``fie_engine``
-     - detailed route (first passes; 11,165 markers after pass 1)
-     - -72.9 (tree)
-     - -688.8 (tree)
-     - -67.9 (tree, FF)
+     - detailed route done, final stage not finished
+     - -132.7 (routed, extracted)
+     - -5,843.2
+     - -77.8 (FF)
      - 306 after 10 rounds, band west end
-     - not finished at this commit
+     - 149 router markers after 13 passes, at the band's corner below ``u_cluster0``
      - 180,529 die

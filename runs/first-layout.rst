@@ -173,3 +173,9 @@ minutes on 10 threads, and each following pass about as long, so the routed
 top, its GDS and its first sign-off run were not reached in this session.
 The flat timing, the final-netlist simulations and the top's drop analysis
 wait for it.
+
+The detailed route ended after 13 passes (7,154 s) with 149 markers, most
+at x = 100 to 150 um and y = 30 to 60 um, the corner of the band below
+``u_cluster0``. Extracted, the routed top reads -132.7 ps setup at SS (TNS
+-5,843.2 ps) and -77.8 ps hold at FF. Its final stage, GDS and sign-off run
+were not reached in this session.
