@@ -19,6 +19,149 @@ set_dont_use $::env(DONT_USE_PLACE)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# scan chains of the top as loops from the west end
+# The stitch at placement gives each chain a strip from west to east and
+# brings both of its ends back to the strip's south edge. The top's own
+# chains have their ports at the west end, though, so the eastern strips
+# ended 620 um from scan_out (-88 ps at global route against the port
+# budget). Here the same flops are dealt again, by height, into chains that
+# run east through the lower half of their share and back west through the
+# upper half, in columns of 10 um, the last column southward, so that each
+# chain starts and ends near its pins. Buffers that repair put on the old
+# scan connections are removed once they have no load.
+proc remove_unloaded {inst} {
+  while {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    set out [[$inst getFirstOutput] getNet]
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    if {[llength [$out getBTerms]]} {
+      return
+    }
+    set up [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    set driver [$up getFirstOutput]
+    if {$driver eq "NULL"} {
+      return
+    }
+    set inst [$driver getInst]
+  }
+}
+
+proc columns {entries width eastward} {
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry x y inst
+    lappend keyed [list [expr {$x / $width}] $y $inst]
+  }
+  set order [expr {$eastward ? "-increasing" : "-decreasing"}]
+  set cols [lsort -unique -integer $order [lmap entry $keyed {lindex $entry 0}]]
+  set count [llength $cols]
+  set ordered {}
+  set index 0
+  foreach col $cols {
+    set members [lsearch -all -inline -index 0 $keyed $col]
+    # eastward the first column runs north, westward the last runs south
+    set north [expr {$eastward ? $index % 2 == 0 : ($count - 1 - $index) % 2 == 1}]
+    foreach entry [lsort -integer [expr {$north ? "-increasing" : "-decreasing"}] -index 1 $members] {
+      lappend ordered [lindex $entry 2]
+    }
+    incr index
+  }
+  return $ordered
+}
+
+set stream [open $reports/scan_chains.txt]
+set chain_text [read $stream]
+close $stream
+set chains {}
+set chain_clocks {}
+set current ""
+foreach line [split $chain_text \n] {
+  if {[regexp {^chain (\d+) clock (\S+) flops (\d+)} $line -> current clock count]} {
+    dict set chains $current {}
+    dict set chain_clocks $current $clock
+  } elseif {[regexp {^  (\S+)$} $line -> name] && $current ne ""} {
+    dict lappend chains $current $name
+  } elseif {[string trim $line] ne ""} {
+    error "cts: unparsed line in $reports/scan_chains.txt: $line"
+  }
+}
+set loops [lsort -integer [dict keys [dict filter $chain_clocks value clk]]]
+if {[llength $loops] < 1} {
+  error "cts: no scan chain on clk in $reports/scan_chains.txt"
+}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set scan_flops [string map {\\ {}} [$inst getName]] $inst
+  }
+}
+set pool {}
+foreach chain $loops {
+  foreach name [dict get $chains $chain] {
+    if {![dict exists $scan_flops $name]} {
+      error "cts: scan flop $name not found"
+    }
+    set inst [dict get $scan_flops $name]
+    set box [$inst getBBox]
+    lappend pool [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+  }
+}
+set pool [lsort -integer -index 1 [lsort -integer -index 0 $pool]]
+set total [llength $pool]
+set width [expr {10 * [$block getDbUnitsPerMicron]}]
+set stale {}
+foreach chain $loops index [lsearch -all $loops *] {
+  set share [lrange $pool [expr {$index * $total / [llength $loops]}] \
+    [expr {($index + 1) * $total / [llength $loops] - 1}]]
+  set half [expr {[llength $share] / 2}]
+  set order [concat [columns [lrange $share 0 [expr {$half - 1}]] $width 1] \
+    [columns [lrange $share $half end] $width 0]]
+  set moves 0
+  while {[regexp {(^|\.)meta_reg$} [[lindex $order end] getName]] && [incr moves] < [llength $order]} {
+    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+  }
+  set net [[$block findBTerm scan_in\[$chain\]] getNet]
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      lappend stale [$si getNet]
+      $si disconnect
+    }
+    $si connect $net
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block [$inst getName]_scan]
+      $output connect $net
+    }
+  }
+  set bterm [$block findBTerm scan_out\[$chain\]]
+  lappend stale [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $net
+  dict set chains $chain [lmap inst $order {string map {\\ {}} [$inst getName]}]
+}
+foreach net [lsort -unique $stale] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    remove_unloaded [$driver getInst]
+  }
+}
+set stream [open $reports/scan_chains.txt w]
+dict for {chain names} $chains {
+  puts $stream "chain $chain clock [dict get $chain_clocks $chain] flops [llength $names] from scan_in\[$chain\] to scan_out\[$chain\]"
+  foreach name $names {
+    puts $stream "  $name"
+  }
+}
+close $stream
+puts "cts: chains $loops dealt again as loops from the west end"
+
 # macro and partition clock pins off the tree
 # The memories and the partitions get branches of their own once the
 # register tree is built.
@@ -47,7 +190,8 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load \
+  -distance_between_buffers 60
 
 # legalization with a wider reach
 # Buffers that repair puts at the ingest's pins stand behind the feature
@@ -261,7 +405,7 @@ foreach name $::env(BLOCKS) {
 # delay chains
 # Whichever side is early, the register tree or the partition tree, gets a
 # chain of buffers at its root, sized from the measured lateness and then
-# once more from the chain's own delay.
+# once more from the chain's own delay. A BUFx4 there gave about 26 ps at SS.
 set_propagated_clock [all_clocks]
 proc lateness {} {
   set late {}
@@ -294,12 +438,118 @@ proc add_chain {iterms count prefix} {
   }
 }
 
+# early leaves
+# Leaves of the register tree came up to 45 ps before the registers' mean at
+# SS, which the port budgets and the short paths between neighbouring units
+# pay for. Every clock gate (first round) and leaf buffer (after) whose
+# registers are, on average, over 20 ps early at both corners gets BUFx4 delay
+# buffers (about 35 ps each at SS) at its input. Late leaves are left as
+# built: moving one up its branch found no net with an input pin within 40 um
+# that was early enough, and one moved further off hung on a long wire that
+# was late at FF and early at SS.
+proc register_sinks {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins [string map {\\ {}} [[$iterm getInst] getName]]/CLK
+    }
+  }
+  return $pins
+}
+
+# the input pin of a net nearest to a point, within a reach
+proc nearest_input {net x y reach} {
+  set found ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance <= $reach && ($found eq "" || $distance < $best)} {
+      set found [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+      set best $distance
+    }
+  }
+  return $found
+}
+
+set leaf_delays 0
+foreach round {1 2 3} {
+  set arrivals {slow {} fast {}}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    foreach corner {slow fast} {
+      dict set arrivals $corner [get_full_name $pin] [sta::time_sta_ui [dict get $corners $corner]]
+    }
+  }
+  set means {}
+  foreach corner {slow fast} {
+    set values [dict values [dict get $arrivals $corner]]
+    dict set means $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  # clock gates in the first round, leaf buffers after
+  set items {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$round == 1 && [string match ICG* $master]} {
+      lappend items [list $inst CLK [gated_sinks [[$inst findITerm GCLK] getNet]]]
+    } elseif {$round > 1 && [regexp {^BUF} $master]} {
+      set out [$inst getFirstOutput]
+      if {$out ne "NULL" && [[$out getNet] getSigType] eq "CLOCK"} {
+        lappend items [list $inst A [register_sinks [$out getNet]]]
+      }
+    }
+  }
+  set changed 0
+  foreach item $items {
+    lassign $item inst pin sinks
+    set late {}
+    foreach corner {slow fast} {
+      set total 0.0
+      set counted 0
+      foreach sink $sinks {
+        if {[dict exists $arrivals $corner $sink]} {
+          set total [expr {$total + [dict get $arrivals $corner $sink]}]
+          incr counted
+        }
+      }
+      if {$counted < 4} {
+        break
+      }
+      dict set late $corner [expr {$total / $counted - [dict get $means $corner]}]
+    }
+    if {[dict size $late] < 2} {
+      continue
+    }
+    set slow [dict get $late slow]
+    set fast [dict get $late fast]
+    set input [$inst findITerm $pin]
+    set name [$inst getName]/$pin
+    if {$slow < -20.0 && $fast < -20.0} {
+      set count [expr {int(round(min(-$slow, -$fast / 0.7) / 35.0))}]
+      if {$count > 0} {
+        add_chain [list $input] $count clkdly_leaf_$leaf_delays
+        incr leaf_delays
+        incr changed
+        puts [format "cts: %s %.1f ps early at SS and %.1f at FF, %d delay buffers" $name $slow $fast $count]
+      }
+    }
+  }
+  global_connect
+  legalize
+  estimate_parasitics -placement
+  if {!$changed && $round > 1} {
+    break
+  }
+}
+puts "cts: $leaf_delays clock gates and leaves delayed"
+
 global_connect
 legalize
 estimate_parasitics -placement
 set late [lateness]
 puts [format "cts: partitions %.1f ps late against the top's registers" $late]
-set step 14.0
+set step 26.0
 foreach round {1 2} {
   set count [expr {int(round(abs($late) / $step))}]
   if {$count == 0} {
@@ -321,9 +571,9 @@ foreach round {1 2} {
 
 # memory clocks on the register tree
 # Each memory gets a BUFx12 beside its clock pins, fed from the ungated net of
-# the register tree that passes nearest (within 40 um of one of its pins,
-# wider when none does) and whose arrival puts the memory about 40 ps ahead
-# of the registers' mean at SS. A net behind a clock gate would clock the
+# the register tree that passes nearest (an input pin within 40 um of its
+# clock pin, wider when none is) and whose arrival at that input pin puts the
+# memory about 40 ps ahead of the registers' mean at SS. A net behind a clock gate would clock the
 # memory only when the gate is open: the zero-delay netlist simulation caught
 # the feature buffers on the ingest's gated clock, with 63 of 64 scores wrong.
 proc ungated {net} {
@@ -375,17 +625,12 @@ dict for {inst pins} $memory_clocks {
     set limit [expr {$reach * [$block getDbUnitsPerMicron]}]
     foreach tap $taps {
       lassign $tap net time points
-      set near 0
-      foreach point $points {
-        lassign $point x y
-        if {abs($x - $pin_x) + abs($y - $pin_y) <= $limit} {
-          set near 1
-          break
-        }
-      }
-      if {!$near} {
+      set near [nearest_input $net $pin_x $pin_y $limit]
+      if {$near eq ""} {
         continue
       }
+      # the arrival where the new buffer would join the net
+      set time [get_property [get_pins $near] arrival_max_rise]
       set error [expr {abs($time + 45.0 - $target)}]
       if {$best eq "" || $error < $best_error} {
         set best $net

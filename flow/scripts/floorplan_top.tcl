@@ -145,9 +145,12 @@ foreach {cell port} [concat $::env(TIE_HI) $::env(TIE_LO)] {
 # them, and every gate whose fan-out reaches no other register, are fenced
 # into the west block and the band's west end. The control itself stays
 # free, since it also drives the accumulator's write port in the east. The
-# fence guides global placement only, and placement removes it.
+# sequencer's node-store load data, written from the ingest and read by the
+# feature buffer's load register, is fenced too (its paths from the ingest's
+# read pointer crossed the strip: -132.7 ps in the routed top of 7d6f686).
+# The fence guides global placement only, and placement removes it.
 set west_registers {u_ingest.entry_* u_ingest.g_entry* u_ingest.arrival_* u_ingest.*_pointer_reg \
-  u_feature_buffer.* trunk_feat* in_ready_reg}
+  u_feature_buffer.* trunk_feat* in_ready_reg load_data*}
 proc is_west {inst} {
   set name [string map {\\ {}} [$inst getName]]
   foreach pattern $::west_registers {
@@ -201,7 +204,12 @@ foreach side {west other} {
 }
 
 # The fence leaves out the feature buffer column, where the legalizer would
-# find no row near a gate that the west pins pull onto the macros.
+# find no row near a gate that the west pins pull onto the macros. In the band
+# it reaches 30 um under u_cluster0, short of that partition's pin window:
+# ending at the partition's west edge, it piled S0 and the bank mux against
+# that edge at up to 52% cell area, and global routing kept 306 overflows
+# there after 10 rounds (run top-route-2); with the extra 30 um it routed
+# without overflow.
 set first [[lindex $partitions 0 1] getBBox]
 set column [$core xMin]
 foreach entry $buffers {
@@ -209,7 +217,8 @@ foreach entry $buffers {
 }
 set fence [odb::dbRegion_create $block west]
 $fence setRegionType EXCLUSIVE
-odb::dbBox_create $fence [$die xMin] [$die yMin] [$first xMin] [expr {round($band * $dbu)}]
+odb::dbBox_create $fence [$die xMin] [$die yMin] [expr {[$first xMin] + round(30 * $dbu)}] \
+  [expr {round($band * $dbu)}]
 odb::dbBox_create $fence $column [expr {round($band * $dbu)}] [$first xMin] [$die yMax]
 set west [odb::dbGroup_create $fence west]
 set fenced_registers 0

@@ -29,18 +29,38 @@ proc legalize {} {
 }
 
 # global route
+# With the west fence reaching 30 um under u_cluster0, global routing of the
+# clock-tree database ends without overflow (it had 306 overflows after 10
+# rounds when the fenced cells piled against the fence's east edge).
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-# The west end of the band stays over its capacity (1,357 gcell overflows
-# after two sets of 20 rounds, up to 38 on one gcell), which is left to the
-# detailed router, so global routing may end congested after 10 rounds.
 tee -quiet -file $reports/route_global.rpt \
-  "global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/route_congestion.rpt -verbose"
+  "global_route -congestion_iterations 30 -congestion_report_file $reports/route_congestion.rpt -verbose"
 
-# no repair on global routes
-# On the congested global routes, electrical repair had not finished its first
-# round of 25,127 nets after 14 minutes. Timing was repaired after the clock
-# tree, and what routing adds is left to sign-off and the ECO stage.
+# repair on global routes
+# scan_en is released for repair, as after the tree. Hold gets 15 ps here,
+# because extraction reads hold a few ps below its global-route figure.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+legalize
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 15
+global_route -start_incremental
+legalize
+global_route -end_incremental
 global_connect
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "route: %s after repair on global routes, setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" \
+    $corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
 
 # antennas
 # The kit's technology LEF has no antenna rules, so the check finds nothing
