@@ -566,7 +566,12 @@ crosses between ``clk`` and ``ring_clk`` in shift.
 
 That gives 4 x 4 + 5 = 21 chains at the engine. In the RTL the top's own
 bits are unread and tied to 0, as are a cluster's, and the flow stitches the
-chains.
+chains. At placement each chain takes a strip of its clock's flops from west
+to east, running north and back south. The top's ports for chains 16 to 19
+all sit at the west end, so the top deals those flops again at its clock
+tree stage, by height, into chains that run east through the lower half of
+their share and back west through the upper half, and so start and end near
+their pins.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -697,8 +702,18 @@ partition's insertion delay is its registers' mean latency at SS from its
 routed build, 233.7 ps in the first routed partition. Whichever tree is early then
 gets a chain of buffers at its root until a partition's pin plus its
 insertion delay matches the mean of the top's registers at SS. The memories
-at the top join the earliest leaf net of the register tree within 80 um of
-their clock pin.
+at the top each get a BUFx12 beside their clock pins, fed from the ungated
+net of the register tree whose nearest input pin puts them about 40 ps ahead
+of the registers' mean at SS. Clock gates and leaf buffers whose registers
+are, on average, over 20 ps early at both corners get delay buffers at their
+input.
+
+The tree builder splits the strip into halves and quarters that ignore the
+partitions, and it legalizes a branch point that falls inside a partition
+into the band. The ingest's entry registers, at the top of the west block,
+hang on such a branch 390 um long, and their wire-heavy leaves come late at
+FF and early at SS; no delay at one place corrects both corners. This is
+open (see the run records).
 
 Budgets
 -------
