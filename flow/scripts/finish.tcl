@@ -47,11 +47,43 @@ set caps [sta::max_capacitance_violation_count]
 if {$slews || $caps} {
   puts "finish: $slews slew and $caps capacitance violations on the extracted wires"
   set before [pin_places]
+  # The fillers and decaps are put back where they were, except where a new
+  # or resized cell now stands, and only plain fillers close the gaps: decaps
+  # placed anew put their M1 beside finished wires, and the router then left
+  # 241 to 267 spacing markers between clock nets and supply shapes
+  # (partition, second layout).
+  set old_fillers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(DECAP|FILLER)} [[$inst getMaster] getName]]} {
+      lappend old_fillers [list [$inst getName] [$inst getMaster] [$inst getOrient] {*}[$inst getLocation]]
+    }
+  }
   remove_fillers
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
   global_route -start_incremental
+  # Cells that repair leaves as they were stay where they are: with every
+  # cell free, legalization moved neighbours of the new buffers, their clock
+  # nets were routed again beside the rails, and 267 spacing markers stayed
+  # after 20 passes (partition, second layout).
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
   repair_design
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "finish: [llength $locked] cells held in place during legalization"
   set rerouted 0
   dict for {name pins} [pin_places] {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
@@ -64,15 +96,81 @@ if {$slews || $caps} {
   }
   puts "finish: $rerouted nets routed again"
   global_route -end_incremental
+  set held [dict create]
+  foreach inst $locked {
+    dict set held $inst 1
+  }
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $held $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      set box [$inst getBBox]
+      lappend moved [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set restored 0
+  foreach entry $old_fillers {
+    lassign $entry name master orient x y
+    set x2 [expr {$x + [$master getWidth]}]
+    set y2 [expr {$y + [$master getHeight]}]
+    set clear 1
+    foreach box $moved {
+      lassign $box bx1 by1 bx2 by2
+      if {$x < $bx2 && $bx1 < $x2 && $y < $by2 && $by1 < $y2} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr restored
+    }
+  }
+  puts "finish: $restored of [llength $old_fillers] fillers and decaps put back"
   set fillers {}
   foreach flavour $::env(VT_TAGS) {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    foreach cell {FILLER FILLERxp5} {
       lappend fillers ${cell}_ASAP7_75t_$flavour
     }
   }
   filler_placement $fillers
   global_connect
-  detailed_route -output_drc $reports/final_drc.rpt -droute_end_iter 20 -verbose 1
+  # The router can stop with DRT-1231 on a pin that has no access point,
+  # on a net that was not touched (seen on the partition after slew repair):
+  # the wires of every net on that pin's instance are then destroyed too, and
+  # the route runs again, at most three times.
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {tee -variable text \
+      "detailed_route -output_drc $reports/final_drc.rpt -droute_end_iter 20 -verbose 1"} message]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} {
+      if {$failed} {
+        error $message
+      }
+      break
+    }
+    if {$attempt == 3} {
+      error "finish: pins without access point after $attempt routes"
+    }
+    set cleared 0
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "finish: no instance for $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    puts "finish: [expr {[llength $pins] / 2}] pins without access point, $cleared nets routed again"
+  }
   set violations [drt::detailed_route_num_drvs]
   if {$violations} {
     write_db $build/6_final_failed.odb

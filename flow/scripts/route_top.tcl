@@ -39,9 +39,12 @@ tee -quiet -file $reports/route_global.rpt \
 # repair on global routes
 # scan_en is released for repair, as after the tree. Hold gets 15 ps here,
 # because extraction reads hold a few ps below its global-route figure.
+# Slew and capacitance keep a margin of 15%: extraction read up to 351 ps on
+# nets that global routes had within the 320 ps limit (partition, second
+# layout), and repair after detailed routing costs another route.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 global_route -start_incremental
 legalize
 global_route -end_incremental

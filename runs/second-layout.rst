@@ -1,0 +1,136 @@
+Second layout
+=============
+
+The second pass rebuilt the partition for its static drop and the top from
+synthesis, on the RTL with the ingest's entry registers on plain enables.
+Threads were pinned at 8 for the partition's stages up to routing, and at 10
+after that; experiments on the top ran on 6 threads in a scratch build of the
+same scripts with the first partition layout.
+
+Partition drop
+--------------
+
+The first layout's sign-off read::
+
+    OPEN  ir           1 of 2 items passed, 1008 s
+        fail drop/VDD: 1.2146 % (at most 1), 8.5 mV at clkbuf_regs_0_clk (70.254, 60.75)
+
+The 81 cells below 0.696 V all sat on the VDD rail at y = 60.75 um, 1.5 um
+below the index memories. The macro grid's halo of 2.0 um had removed that
+rail's vias to the M5 straps from x = 63.9 to 84.7 um, so the clock root
+buffer in the middle drew its current 9 um along a 18 nm M1 and M2 rail. The
+halo is now 0.9 um, inside the placement halo (2.16 um east-west, 1.08 um
+north-south), so every rail that feeds a cell keeps its vias. The hold margin
+on global routes went from 15 to 25 ps at the same time, since the first
+layout signed off at +2.6 ps.
+
+Partition route 3
+-----------------
+
+Detailed routing ended with 0 markers after 44 minutes (7 passes). The
+routing stage read +212.8 ps setup at SS and +16.3 ps hold at FF
+(extracted). The final stage then found 33 slew violations on the extracted
+wires (up to 350.6 ps against the 320 ps limit, on high-fanout data nets such
+as the one into ``_15952_/B``) and repaired them with 10 buffers on 8 nets,
+which the router could not close:
+
+.. list-table::
+   :header-rows: 1
+
+   * - final stage
+     - cells free in legalization
+     - fillers
+     - result
+   * - as in the first layout
+     - all
+     - placed anew
+     - 1,277, then 267 markers; ``DRT-1231`` on ``load_lane_q[2]_reg/SE`` and
+       ``g_lane[4].u_lane.position_q[3]_reg/D`` (no access point)
+   * - wires of those pins' instances destroyed, routed again
+     - all
+     - placed anew
+     - 267 markers after 20 passes (232 M1 and M2 spacing between clock nets
+       and supply shapes, 13 shorts)
+   * - unchanged cells held in place
+     - new and resized only
+     - placed anew
+     - 716, then 241 markers, ``DRT-1231`` again; stopped
+   * - unchanged cells held, old fillers and decaps put back
+     - new and resized only
+     - 49,335 of 49,346 put back
+     - 716 markers after the first pass; stopped
+
+So the markers do not come from the fillers: the 10 new buffers stand under
+wires that were finished, and the router's repair of them spreads. The grid
+change was set back (f268130), and the top was built on the first partition
+layout. The partition with the denser grid is being rebuilt in a scratch
+build, with a 15% slew and capacitance margin on its repair on global routes
+so that extraction stays within the limits and the final stage needs no
+repair.
+
+Top: west end of the band
+-------------------------
+
+Top route 2 (7d6f686) overflowed at x = 90 to 100 um, y = 0 to 36 um, where
+the fenced S0 register and bank mux piled against the fence's east edge at
+the partition's west edge (up to 52% cell area in 10 x 9 um bins, against 2
+to 19% in the band further west). The fence now reaches 30 um under
+``u_cluster0``, short of its pin window at 136.6 um, and the sequencer's
+node-store load data joins it (the worst routed path of top route 2, -132.7
+ps, ran from the ingest's read pointer to that register across the strip).
+In the scratch build the clock-tree database then routed globally in 91 s
+with no overflow::
+
+    Total          9468414       1426058           15.06%             0 /  0 /  0
+
+Top: scan ports at the west end
+-------------------------------
+
+At global route the worst setup path was ``leaf_base[5]_reg`` to
+``scan_out[19]``, -88.1 ps: the placement's stitch gives each chain a strip
+from west to east, but the top's four clk chains have their ports at the
+west end, 620 um from the eastern strip. The top's clock-tree stage now
+deals those flops again by height into chains that run east and back west.
+
+Top: clock tree
+---------------
+
+With the RTL change the entry registers no longer sit behind clock gates,
+but their leaves stayed late. The tree builder splits the strip into halves
+and quarters that ignore the partitions; the entry registers at x = 30 um,
+y = 225 um hung on a level-5 buffer legalized into the band at (228, 34.6)
+um, behind two wire buffers of its own repair. At FF such a leaf came about
+100 ps after the registers' mean and at SS up to 77 ps before it, so hold
+buffers on the ingest inputs (up to seven in a row) broke setup there.
+
+Tried in the scratch build, at the clock-tree stage (setup at SS, hold at
+FF, after repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - result
+   * - as before
+     - -39.0
+     - -44.4
+     - entry registers 100 ps late at SS
+   * - late leaves moved up their branch (150 um reach), early ones delayed
+     - -33.1
+     - -92.4
+     - a moved leaf hung on a long wire: late at FF, early at SS
+   * - own branch for the clock pins west of the first partition
+     - not reached
+     - not reached
+     - the tree builder inserted 593 delay buffers to balance it; dropped
+   * - early leaves delayed only (kept)
+     - -36.3
+     - -33.5
+     - 147 leaves and gates delayed; entry registers still late at FF
+
+With repair on global routes the kept tree read -51.2 ps setup (SS, TNS
+-556.8 ps) and -25.4 ps hold (FF); its first detailed-route pass stood at
+8,510 markers at 80% after 29 minutes, when the scratch run was stopped to
+free the machine. The west block's tree is open.
