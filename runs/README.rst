@@ -110,3 +110,33 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 306 after 10 rounds, band west end
      - 149 router markers after 13 passes, at the band's corner below ``u_cluster0``
      - 180,529 die
+   * - cluster-route-3
+     - 5247f1c (set back in f268130)
+     - ``fie_cluster``
+     - final stage, failed (runs/second-layout.rst)
+     - +212.8 (routed, extracted)
+     - 0
+     - +16.3 (FF)
+     - 0
+     - 0 after routing; 241 to 267 after the final stage's slew repair
+     - 27,837 core
+   * - top-scratch
+     - scratch build of 1910262's scripts on the first partition layout
+     - ``fie_engine``
+     - detailed route, stopped in its first pass
+     - -51.2 (global routes, repaired)
+     - -556.8
+     - -25.4 (FF)
+     - 0
+     - 8,510 at 80% of the first pass
+     - 180,529 die
+   * - top-route-3
+     - 9d48c23
+     - ``fie_engine``
+     - detailed route, running at this commit
+     - -23.0 (global routes, repaired)
+     - -78.8
+     - -37.6 (FF)
+     - 0 after 5 extra rounds
+     - 12,462 after the first pass, 517 after the fourth
+     - 180,529 die

@@ -134,3 +134,32 @@ With repair on global routes the kept tree read -51.2 ps setup (SS, TNS
 -556.8 ps) and -25.4 ps hold (FF); its first detailed-route pass stood at
 8,510 markers at 80% after 29 minutes, when the scratch run was stopped to
 free the machine. The west block's tree is open.
+
+Top route 3
+-----------
+
+Run top-route-3, commit 9d48c23 (scripts of 1910262 with the final stage of
+9d48c23), the first partition layout, 10 threads. Placement and clock tree
+came out as in the scratch build: -36.3 ps setup at SS (TNS -782.7 ps) and
+-33.5 ps hold at FF after the tree, 147 leaves and gates delayed, the
+partitions' pins 3.6 ps late against the registers' mean plus the
+partition's insertion delay. The memories' feeds came 2.9 (accumulator
+scores), -27.4 and -40.0 (bank 0) and +39.5 and +31.1 ps (bank 1) against
+the registers' mean at SS, where -40 was wanted: no ungated net near the
+upper feature buffers arrives early enough.
+
+Global routing ended without overflow after 5 extra rounds (M2 24.5% used,
+the busiest layer). Repair on global routes then fixed 304 slew violations
+with 445 buffers, took setup from 103 failing endpoints to -23.0 ps (SS,
+TNS -78.8 ps), and stopped hold repair with RSZ-0064 after 24 buffers::
+
+    final |  0 |  24 |  0 |  +0.1% | -38.571 | -1378.787 | u_ingest.entry_data[453]_reg/D
+    route: slow after repair on global routes, setup wns -23.0 ps, tns -78.8 ps, hold wns 18.2 ps
+    route: fast after repair on global routes, setup wns 87.4 ps, tns 0.0 ps, hold wns -37.6 ps
+
+The hold misses are the ingest's entry registers of the late west branch
+(their wire-heavy leaves), where hold buffers cost setup at SS.
+
+Detailed routing's first pass left 12,462 markers after 29 minutes (M2
+eol keep-out 2,241, M2 shorts 1,520, about what top route 2 had under
+congestion); its second pass stood at 7,927 at 50% after 18 more minutes.
