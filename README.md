@@ -15,7 +15,7 @@ Bogan-FIE is the gradient-boosted forest inference engine of a tabular-inference
 | clock | 1.0 GHz at SS, 0.63 V, 100 C | routed `fie_cluster`: setup +197.1 ps (SS), hold +2.6 ps (FF); `fie_engine` on repaired global routes: setup -23.0 ps (SS, TNS -78.8 ps), hold -37.6 ps (FF), at the ingest's entry registers | cluster-route-2; top-route-3 (global route) |
 | throughput | full batch every 3,584 cycles | 3,584 cycles (`bench_batch_cycles`, RTL) | sign-off bench |
 | cluster size | about 21,000 cells, 12 macros | 13,722 cells synthesized, 17,499 placed and routed, 12 macros | cluster-route-2 |
-| top size | about 17,000 cells, 5 macros | 15,283 cells synthesized (RTL of ed00d82), 24,750 after its clock tree and repair (without taps and macros), 5 macros | top-route-3 (clock tree) |
+| top size | about 17,000 cells, 5 macros | 15,283 cells synthesized (RTL of ed00d82), 24,745 after its clock tree and repair (without taps and macros), 5 macros | top-route-3 (clock tree) |
 | partition outline | 1.3:1, 54% starting utilization | 148.6 x 192.2 um (1.29:1), 54.1% as sized, 56.1% routed | cluster-route-2 |
 | top outline | strip about 3:1, channels at most 12 um | 765 x 236 um (3.24:1), 11.95 um channels | top-route-2 |
 | SLVT share | at most 32% of cells | 0.31% in the top (clock-tree netlist), 0.00% in the routed partition, 0.08% over the chip | own check, top-route-2 |
