@@ -804,7 +804,10 @@ testbench.
 The static drop is held within 3% of the supply on each rail, shared as 1.0%
 in the partition and 2.0% in the top, because the two levels' drops add. The
 partition's grid runs M1 and M2 rails and M5 and M6 straps, with its supply
-pins on M6. The M5 straps cross the macros' M4 supply stripes. The top
+pins on M6. The M5 straps cross the macros' M4 supply stripes. The rails
+and their vias up to M5 stop 0.9 um from a macro, inside the placement halo
+(2.16 um east-west, 1.08 um north-south), so that every rail that feeds a
+cell has vias along its whole length. The top
 places M7 straps over the partitions onto those pins, under an M8 and M9
 mesh. The top's analysis feeds each supply net at points on its M9 straps on
 a 150 um grid, the bump pitch assumed for the card, with VDD and VSS at

@@ -133,10 +133,21 @@ rest on the SRAMs' typical-only timing views are estimates.
    * - top-route-3
      - 9d48c23
      - ``fie_engine``
-     - detailed route, running at this commit
-     - -23.0 (global routes, repaired)
-     - -78.8
-     - -37.6 (FF)
+     - detailed route done; final stage's slew repair running at this commit
+     - -53.7 (routed, extracted; -23.0 on repaired global routes)
+     - -1,706.4
+     - -18.5 (FF)
      - 0 after 5 extra rounds
-     - 12,462 after the first pass, 517 after the fourth
+     - 28 router markers after 13 passes
      - 180,529 die
+   * - cluster-route-4
+     - scratch build of this commit's partition scripts, then taken as the
+       partition's layout
+     - ``fie_cluster``
+     - GDS and views; drop 0.81% (``--only ir``)
+     - +204.7
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0 (router)
+     - 27,837 core

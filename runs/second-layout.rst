@@ -68,6 +68,39 @@ build, with a 15% slew and capacitance margin on its repair on global routes
 so that extraction stays within the limits and the final stage needs no
 repair.
 
+Partition route 4: slew margin
+------------------------------
+
+Run cluster-route-4 was built in the scratch build on 4 threads, with the
+0.9 um halo, the 25 ps hold margin and a 15% slew and capacitance margin on
+the repair on global routes. Detailed routing came down 8,157, 1,250, 940,
+15, 1, 1 and 0 markers in seven passes (93 minutes on 4 threads), and the
+final stage found no slew or capacitance violation on the extracted wires,
+so it routed nothing again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - slow
+     - +204.7
+     - +49.6
+   * - fast
+     - +442.8
+     - +13.6
+   * - typical
+     - +392.2
+     - +32.2
+
+The registers' clock latency at SS is 205.9 to 251.0 ps (mean 234.1 ps).
+``signoff run --only ir`` on it read a static drop of 0.81% on VDD and 0.56%
+on VSS, under the partition's 1.0% share. The build was then taken as the
+partition's layout (its scripts are those of this commit; the LEF is the
+same byte for byte as the first layout's, the timing views differ), while
+top-route-3, already routed on the first layout's views, went on.
+
 Top: west end of the band
 -------------------------
 
@@ -160,6 +193,23 @@ TNS -78.8 ps), and stopped hold repair with RSZ-0064 after 24 buffers::
 The hold misses are the ingest's entry registers of the late west branch
 (their wire-heavy leaves), where hold buffers cost setup at SS.
 
-Detailed routing's first pass left 12,462 markers after 29 minutes (M2
-eol keep-out 2,241, M2 shorts 1,520, about what top route 2 had under
-congestion); its second pass stood at 7,927 at 50% after 18 more minutes.
+Detailed routing came down 12,462, 4,059, 2,873, 1,046, 517, 299, 260,
+242, 219, 172, 107, 48 and 28 markers in its 13 passes (8,804 s for the
+stage on 10 threads) and stopped at the limit of 12 optimization passes with
+28 left (15 end-of-line keep-out, 5 metal spacing, 4 end-of-line spacing, 3
+shorts, 1 cut spacing). Extracted, the routed top reads::
+
+    slow  setup wns   -53.7 ps  tns   -1706.4 ps  hold wns    11.2 ps
+    fast  setup wns   105.4 ps  tns       0.0 ps  hold wns   -18.5 ps
+
+The worst setup paths run from the ingest's read pointer into the write
+port of ``u_feature_buffer.u_bank0_high.u_macro`` (-53.7 ps) and from the
+``in_data`` pins into the entry registers (-35.5 ps and less, behind hold
+buffers); the worst hold path is ``in_data[197]`` into
+``u_ingest.entry_data[453]_reg`` (-18.5 ps at FF). All sit on the west
+block's late clock leaves.
+
+The final stage found 110 slew violations on the extracted wires despite
+the 15% margin, held 26,874 cells in place, routed 16 nets again, put back
+166,674 of 166,695 fillers and decaps, and started detailed routing again
+from 593 markers in its first pass.

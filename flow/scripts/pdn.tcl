@@ -29,8 +29,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend macro_masters [[$inst getMaster] getName]
   }
 }
+# The halo keeps the core grid's rails and their via stacks off the macros.
+# It stays inside the placement halo (2.16 um east-west, 1.08 um north-south),
+# so that every rail which feeds a cell has its own vias up to the M5 straps:
+# with a 2.0 um halo the VDD rail 1.5 um below an index memory had none for
+# 27 um, and the clock root buffer on it dropped 1.21% of VDD (first layout's
+# sign-off).
 define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] \
-  -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+  -voltage_domains CORE -halo {0.9 0.9 0.9 0.9}
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen

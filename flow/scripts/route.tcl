@@ -24,18 +24,21 @@ tee -quiet -file $reports/route_global.rpt \
   "global_route -congestion_report_file $reports/route_congestion.rpt -verbose"
 
 # repair on global routes
-# scan_en is released for repair, as after the tree. Hold gets 15 ps here,
-# because extraction read the worst hold path 6 ps below its global-route
-# figure.
+# scan_en is released for repair, as after the tree. Hold gets 25 ps here:
+# extraction read the worst hold path 6 ps below its global-route figure,
+# sign-off of the first layout read +2.6 ps at FF after a 15 ps margin, and
+# flat timing reads hold inside a block a few ps worse than the block alone.
+# Slew and capacitance keep a margin of 15%: extraction read up to 351 ps on
+# nets that global routes had within the 320 ps limit (second layout).
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -2,7 +2,7 @@
 
 Bogan-FIE is the gradient-boosted forest inference engine of a tabular-inference card. One engine holds a model of up to 256 trees of depth 6 over 64 features of 8-bit bins, and scores batches of 64 samples at 32 node evaluations per cycle, a full batch every 3,584 cycles. It is written in SystemVerilog and implemented in ASAP7 at 1.0 GHz as two levels: the top `fie_engine` and the tree-cluster partition `fie_cluster`, which is hardened once and placed four times.
 
-**Status: not signed off.** RTL is frozen (Plan, section RTL freeze). `fie_cluster` is routed, streamed to GDS and SIGNOFF OPEN: every check passes but the static drop, 1.21% of VDD against the partition's 1.0% share (cause found, fix routed but not yet through the final stage). `fie_engine` routes globally without overflow; after repair on global routes it reads -23.0 ps setup (SS) and -37.6 ps hold (FF) at the ingest's entry registers, and its third detailed route was running at this commit, so it has no GDS or sign-off run yet, as the table and `signoff/pending` list.
+**Status: not signed off.** RTL is frozen (Plan, section RTL freeze). `fie_cluster` is signed off: SIGNOFF PASS, 27 checks pass (run cluster-route-4, runs/signoff-fie_cluster.txt). `fie_engine` is detailed-routed with 28 router markers left, at -53.7 ps setup (SS) and -18.5 ps hold (FF) extracted, at the ingest's entry registers on late clock leaves (run top-route-3). Its final stage was repairing slews at this commit. It has no GDS or sign-off run yet, and it was routed against the first partition layout's timing views. The table and `signoff/pending` list what is open.
 
 <img src="runs/fie_cluster_final.png" alt="routed fie_cluster" width="240">
 
@@ -12,15 +12,15 @@ Bogan-FIE is the gradient-boosted forest inference engine of a tabular-inference
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | routed `fie_cluster`: setup +197.1 ps (SS), hold +2.6 ps (FF); `fie_engine` on repaired global routes: setup -23.0 ps (SS, TNS -78.8 ps), hold -37.6 ps (FF), at the ingest's entry registers | cluster-route-2; top-route-3 (global route) |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | `fie_cluster` signed off: setup +204.7 ps (SS), hold +13.6 ps (FF); routed `fie_engine`: setup -53.7 ps (SS, TNS -1,706 ps), hold -18.5 ps (FF), at the ingest's entry registers | cluster-route-4 sign-off; top-route-3 (routed, extracted) |
 | throughput | full batch every 3,584 cycles | 3,584 cycles (`bench_batch_cycles`, RTL) | sign-off bench |
-| cluster size | about 21,000 cells, 12 macros | 13,722 cells synthesized, 17,499 placed and routed, 12 macros | cluster-route-2 |
+| cluster size | about 21,000 cells, 12 macros | 13,722 cells synthesized, 18,543 placed and routed (without taps and fill), 12 macros | cluster-route-4 |
 | top size | about 17,000 cells, 5 macros | 15,283 cells synthesized (RTL of ed00d82), 24,745 after its clock tree and repair (without taps and macros), 5 macros | top-route-3 (clock tree) |
-| partition outline | 1.3:1, 54% starting utilization | 148.6 x 192.2 um (1.29:1), 54.1% as sized, 56.1% routed | cluster-route-2 |
+| partition outline | 1.3:1, 54% starting utilization | 148.6 x 192.2 um (1.29:1), 54.1% as sized, 56% routed | cluster-route-4 |
 | top outline | strip about 3:1, channels at most 12 um | 765 x 236 um (3.24:1), 11.95 um channels | top-route-2 |
 | SLVT share | at most 32% of cells | 0.31% in the top (clock-tree netlist), 0.00% in the routed partition, 0.08% over the chip | own check, top-route-2 |
 | broadcast and leaf-return latency | at most 4 cycles, equal in all four placements | 4 and 4 edges in all four placements, flat netlist simulation, all 64 scores right | own check |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 1.21% (open); top not measured yet | sign-off runs |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.81% (VDD), 0.56% (VSS); top not measured yet | cluster-route-4 sign-off |
 | flat timing with parasitics | closed across both levels | not run yet on the routed top | own check |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
