@@ -211,5 +211,8 @@ block's late clock leaves.
 
 The final stage found 110 slew violations on the extracted wires despite
 the 15% margin, held 26,874 cells in place, routed 16 nets again, put back
-166,674 of 166,695 fillers and decaps, and started detailed routing again
-from 593 markers in its first pass.
+166,674 of 166,695 fillers and decaps, and started detailed routing again.
+Its passes came down 1,246, 345, 261, 73 and 62 markers in 76 minutes on 10
+threads, about 10 minutes a pass at the end, and it was still running when
+this record was last written. The stage fails if any marker is left after 20
+passes, so the top still has no final database, GDS or sign-off run.
