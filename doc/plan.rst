@@ -704,9 +704,7 @@ gets a chain of buffers at its root until a partition's pin plus its
 insertion delay matches the mean of the top's registers at SS. The memories
 at the top each get a BUFx12 beside their clock pins, fed from the ungated
 net of the register tree whose nearest input pin puts them about 40 ps ahead
-of the registers' mean at SS. Clock gates and leaf buffers whose registers
-are, on average, over 20 ps early at both corners get delay buffers at their
-input.
+of the registers' mean at SS.
 
 The tree builder splits the strip into halves and quarters that ignore the
 partitions, and it legalizes a branch point that falls inside a partition
@@ -715,10 +713,18 @@ hung on such a branch 390 um long, and their wire-heavy leaves came late at
 FF and early at SS; no delay at one place corrects both corners. Every
 clock connection longer than 100 um now gets a BUFx8 repeater every 80 um,
 east-west first, so that such a branch is made of cells like the rest of
-the tree. The west block's leaves then come late at both corners (up to
-86 ps at SS and 65 ps at FF in the third layout), which hold repair on the
-ingest's inputs absorbs, at the cost of setup on a few of those inputs at
-SS (see the run records).
+the tree. The west block's leaves, on the longest branches, then came late
+at both corners (up to 86 ps at SS and 65 ps at FF in the third layout),
+over the port budgets' 50 ps at the entry registers, and hold repair on the
+ingest's inputs cost setup at SS. So the rest of the tree is brought to
+them: the target at each corner is the latest leaf's mean arrival, and from
+the roots down each tree buffer or clock gate whose whole subtree is over
+20 ps ahead of it at SS (14 ps at FF) gets BUFx4 delay buffers at its
+input, one chain for a whole branch where it can, in up to four rounds. On
+the third layout's placement this put every leaf with four registers or
+more within 25 ps of the registers' mean at both corners, and halved the
+hold buffers (3,876 to 1,911; a scratch run of the clock-tree stage), for
+about 80 ps more insertion delay.
 
 Budgets
 -------
@@ -814,15 +820,24 @@ and their vias up to M5 stop 0.9 um from a macro, inside the placement halo
 (2.16 um east-west, 1.08 um north-south), so that every rail that feeds a
 cell has vias along its whole length. The top
 places M7 straps over the partitions onto those pins, under an M8 and M9
-mesh. The top's analysis feeds each supply net at points on its M9 straps on
-a 150 um grid, the bump pitch assumed for the card, with VDD and VSS at
-interleaved sites. The partition's analysis feeds it at its M6 pins.
+mesh. Every layer from M4 up has about 0.4 ohm a square in the sign-off
+analysis, so the upper straps help only by their width: M7, M8 and M9 are
+2.0 um wide, the widest that the technology allows on M8 and M9, with M7
+on a 10.8 um pitch and M8 and M9 on 6 um. The top's rows stop 2.43 um
+above and below every macro, since its M5 and M6 straps stop 2 um from a
+macro and a closer row would have rails without a via to them.
 
-This top grid does not meet its share: the first sign-off of the top read
-45.6% on VDD and 52.7% on VSS, low over the whole die. Estimates on that
-layout put the drop near 3% even with 8 um M8 and M9 straps, 2 um M7 straps
-and bumps on a 50 um grid, with vias as built, so the upper grid, its via
-arrays and the bump pitch are open (see the run records).
+The top's analysis feeds each supply net from the package's micro-bumps,
+assumed on a 40 um grid centred on the die with VDD and VSS on alternate
+sites: each bump feeds the M9 straps of its net under its 16 um pad, at
+points 2 um apart. The partition's analysis feeds it at its M6 pins.
+
+The first grid (0.544 um M7, 1.6 um M8 and M9 on 21.6 um, bumps assumed on
+a 150 um grid) read 45.6% on VDD and 52.7% on VSS at the first sign-off of
+the top. Estimates with the present grid on that layout (see the run
+records) put the worst point, outside the rows now removed, at the
+partitions' supply pins: 2.1% with bumps on a 50 um grid and 1.7% on a
+40 um grid. Both pitches are usual for micro-bumps.
 
 Threshold voltages
 ------------------

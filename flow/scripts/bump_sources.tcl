@@ -1,13 +1,14 @@
 # bump sites of the top for the sign-off drop analysis
-# The card's bumps sit on a 150 um grid centred on the die, VDD and VSS on
-# alternate sites. Each bump feeds the M9 straps of its net under a 16 um
-# pad, at three points along each strap. Prints the [power] table.
+# The package's micro-bumps sit on a 40 um grid centred on the die, VDD and
+# VSS on alternate sites. Each bump feeds the M9 straps of its net under its
+# 16 um pad, at points 2 um apart along the whole pad. Prints the [power]
+# table.
 read_db $::env(PDN_ODB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set width [expr {[$die dx] / 1000.0}]
 set height [expr {[$die dy] / 1000.0}]
-set pitch 150.0
+set pitch 40.0
 set pad 16.0
 
 set columns [expr {int($width / $pitch) + 1}]
@@ -51,7 +52,7 @@ for {set row 0} {$row < $rows} {incr row} {
       set under [list $nearest]
     }
     foreach strap $under {
-      foreach offset {-6.0 0.0 6.0} {
+      foreach offset {-7.0 -5.0 -3.0 -1.0 1.0 3.0 5.0 7.0} {
         lappend points($name) [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
       }
     }

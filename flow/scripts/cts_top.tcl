@@ -162,6 +162,43 @@ dict for {chain names} $chains {
 close $stream
 puts "cts: chains $loops dealt again as loops from the west end"
 
+# port buffers of the loops
+# A loop may end on a flop whose QN also feeds the next stage's logic, and
+# sign-off wants a buffer between every switching port and its logic
+# (scan_out[16] to [18] had none in top-route-4). Each such output gets a
+# buffer of its own beside its pin.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach chain $loops {
+  set bterm [$block findBTerm scan_out\[$chain\]]
+  set net [$bterm getNet]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {!$loads} {
+    continue
+  }
+  set name scan_out_buffer_$chain
+  set inst [odb::dbInst_create $block [$db findMaster $::env(PORT_BUFFER)] $name]
+  set out_net [odb::dbNet_create $block ${name}_net]
+  $bterm disconnect
+  $bterm connect $out_net
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out_net
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2 * $dbu)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr port_buffers
+}
+global_connect
+puts "cts: $port_buffers scan outputs buffered"
+
 # macro and partition clock pins off the tree
 # The memories and the partitions get branches of their own once the
 # register tree is built.
@@ -185,6 +222,31 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# west column spread
+# Global placement packs the west block's cells into a strip about 10 um
+# wide beside the feature buffers' pins (over half its area in cells, and
+# next to nothing further east), and the hold buffers and the router's
+# shorts went there too (top-route-4). Each cell in the west block's first
+# 40 um gets two sites of padding on either side, which the legalizations
+# of this stage honour: the cells spread east, and the padding keeps room
+# that later buffers don't take.
+set west_cells {}
+set west_edge [expr {[[$block getCoreArea] xMin] + round(40 * [$block getDbUnitsPerMicron])}]
+set west_floor [expr {round($::env(BAND_HEIGHT) * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$x < $west_edge && $y >= $west_floor} {
+    lappend west_cells [$inst getName]
+  }
+}
+set_placement_padding -instances [get_cells $west_cells] -left 2 -right 2
+detailed_placement
+puts "cts: [llength $west_cells] cells of the west column padded by two sites"
 
 # register trees
 set_wire_rc -clock -layer M5
@@ -552,15 +614,22 @@ proc add_chain {iterms count prefix} {
   }
 }
 
-# early leaves
-# Leaves of the register tree came up to 45 ps before the registers' mean at
-# SS, which the port budgets and the short paths between neighbouring units
-# pay for. Every clock gate (first round) and leaf buffer (after) whose
-# registers are, on average, over 20 ps early at both corners gets BUFx4 delay
-# buffers (about 35 ps each at SS) at its input. Late leaves are left as
-# built: moving one up its branch found no net with an input pin within 40 um
-# that was early enough, and one moved further off hung on a long wire that
-# was late at FF and early at SS.
+# early branches
+# The leaves at the far ends of the band, the west block's (the ingest's
+# entry registers) and the east end's, came 55 to 86 ps after the registers'
+# mean at SS, where the port budgets allow 50 at port registers (top-route-4):
+# their branches are the longest, and moving them up their branch gained
+# nothing (a late-leaves experiment on the third layout). So the rest of the
+# tree is brought to them. The target at each corner is the latest leaf's
+# mean arrival. From the roots down, each tree buffer or clock
+# gate whose whole subtree, reckoned by its leaves' means, is over 20 ps
+# ahead of the target at SS and over 14 ps at FF gets BUFx4 delay buffers at
+# its input (about 35 ps each at SS, 0.7 of that at FF), so that one chain
+# serves a whole branch; otherwise its branches are looked at. Up to four
+# rounds, each on fresh arrivals. With a target 10 ps below the latest leaf,
+# the west leaves still came 23 ps after the mean at SS and 29 at FF
+# (scratch run on the placement of top-route-4), too close to the limit once
+# the spread inside a leaf (about 17 ps) is added.
 proc register_sinks {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -588,75 +657,100 @@ proc nearest_input {net x y reach} {
   return $found
 }
 
+# tree nodes below a net: {iterm output_net} for each buffer or clock gate
+proc tree_children {net} {
+  set nodes {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUF} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+      set out [$inst getFirstOutput]
+      if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+        lappend nodes [list $iterm [$out getNet]]
+      }
+    }
+  }
+  return $nodes
+}
+
+# the latest leaf mean at each corner below a net, {} when it has no leaf
+proc latest_leaf {net arrivals} {
+  set latest {}
+  foreach corner {slow fast} {
+    set total 0.0
+    set counted 0
+    foreach sink [register_sinks $net] {
+      if {[dict exists $arrivals $corner $sink]} {
+        set total [expr {$total + [dict get $arrivals $corner $sink]}]
+        incr counted
+      }
+    }
+    if {$counted} {
+      dict set latest $corner [expr {$total / $counted}]
+    }
+  }
+  foreach child [tree_children $net] {
+    set below [latest_leaf [lindex $child 1] $arrivals]
+    dict for {corner value} $below {
+      if {![dict exists $latest $corner] || $value > [dict get $latest $corner]} {
+        dict set latest $corner $value
+      }
+    }
+  }
+  return $latest
+}
+
+proc delay_early {net arrivals targets} {
+  set changed 0
+  foreach child [tree_children $net] {
+    lassign $child input out
+    set latest [latest_leaf $out $arrivals]
+    if {[dict size $latest] < 2} {
+      continue
+    }
+    set slow [expr {[dict get $targets slow] - [dict get $latest slow]}]
+    set fast [expr {[dict get $targets fast] - [dict get $latest fast]}]
+    set count 0
+    if {$slow > 20.0 && $fast > 14.0} {
+      set count [expr {int(round(min($slow, $fast / 0.7) / 35.0))}]
+    }
+    if {$count > 0} {
+      set name [$input getInst]
+      add_chain [list $input] $count clkdly_leaf_$::leaf_delays
+      incr ::leaf_delays
+      incr changed
+      puts [format "cts: %s/%s %.1f ps ahead at SS and %.1f at FF, %d delay buffers" \
+        [[$input getInst] getName] [[$input getMTerm] getName] $slow $fast $count]
+    } else {
+      incr changed [delay_early $out $arrivals $targets]
+    }
+  }
+  return $changed
+}
+
 set leaf_delays 0
-foreach round {1 2 3} {
+foreach round {1 2 3 4} {
   set arrivals {slow {} fast {}}
   dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
     foreach corner {slow fast} {
       dict set arrivals $corner [get_full_name $pin] [sta::time_sta_ui [dict get $corners $corner]]
     }
   }
-  set means {}
-  foreach corner {slow fast} {
-    set values [dict values [dict get $arrivals $corner]]
-    dict set means $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  }
-  # clock gates in the first round, leaf buffers after
-  set items {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$round == 1 && [string match ICG* $master]} {
-      lappend items [list $inst CLK [gated_sinks [[$inst findITerm GCLK] getNet]]]
-    } elseif {$round > 1 && [regexp {^BUF} $master]} {
-      set out [$inst getFirstOutput]
-      if {$out ne "NULL" && [[$out getNet] getSigType] eq "CLOCK"} {
-        lappend items [list $inst A [register_sinks [$out getNet]]]
-      }
-    }
-  }
-  set changed 0
-  foreach item $items {
-    lassign $item inst pin sinks
-    set late {}
-    foreach corner {slow fast} {
-      set total 0.0
-      set counted 0
-      foreach sink $sinks {
-        if {[dict exists $arrivals $corner $sink]} {
-          set total [expr {$total + [dict get $arrivals $corner $sink]}]
-          incr counted
-        }
-      }
-      if {$counted < 4} {
-        break
-      }
-      dict set late $corner [expr {$total / $counted - [dict get $means $corner]}]
-    }
-    if {[dict size $late] < 2} {
-      continue
-    }
-    set slow [dict get $late slow]
-    set fast [dict get $late fast]
-    set input [$inst findITerm $pin]
-    set name [$inst getName]/$pin
-    if {$slow < -20.0 && $fast < -20.0} {
-      set count [expr {int(round(min(-$slow, -$fast / 0.7) / 35.0))}]
-      if {$count > 0} {
-        add_chain [list $input] $count clkdly_leaf_$leaf_delays
-        incr leaf_delays
-        incr changed
-        puts [format "cts: %s %.1f ps early at SS and %.1f at FF, %d delay buffers" $name $slow $fast $count]
-      }
-    }
-  }
+  set targets [latest_leaf $port_net $arrivals]
+  set changed [delay_early $port_net $arrivals $targets]
+  puts [format "cts: round %d, target %.1f ps at SS and %.1f at FF, %d branches delayed" $round \
+    [dict get $targets slow] [dict get $targets fast] $changed]
   global_connect
   legalize
   estimate_parasitics -placement
-  if {!$changed && $round > 1} {
+  if {!$changed} {
     break
   }
 }
-puts "cts: $leaf_delays clock gates and leaves delayed"
+puts "cts: $leaf_delays branches delayed"
 
 global_connect
 legalize

@@ -94,7 +94,10 @@ foreach entry $partitions {
 # feature buffers
 # One column on the core's west edge above the band, mirrored so that the
 # pins face the ingest registers and S0 to the east. Bank 0 sits below bank
-# 1, each with its low half below its high half.
+# 1, each with its low half below its high half, 1.08 um apart: each macro's
+# lowest pin (rd_out[0]) lies 48 nm above its bottom edge, and abutted to the
+# macro below, its wire broke M4 spacing to that macro's obstruction at all
+# three joints (top-route-4).
 set buffers {}
 foreach entry [instances_of fakeram7_64x256 {u_bank(\d+_(?:low|high))}] {
   lassign $entry key inst
@@ -105,7 +108,7 @@ set y $band
 foreach entry [lsort -integer -index 0 $buffers] {
   set inst [lindex $entry 1]
   place_macro -macro_name [$inst getName] -location [list $core_llx $y] -orientation MY
-  set y [expr {$y + [um [[$inst getMaster] getHeight]]}]
+  set y [expr {$y + [um [[$inst getMaster] getHeight]] + 1.08}]
 }
 
 # accumulator
@@ -245,14 +248,34 @@ foreach east [lrange $channels 0 end-1] {
     [expr {round(($east + $::env(CHANNEL)) * $dbu)}] [expr {round(($band + $height) * $dbu)}]
 }
 
+# fan-out channel beside the feature buffers
+# The four feature buffers bring about 2,100 pins on M4 to their east edge,
+# one on nearly every M4 track, and the registers and hold buffers packed
+# beside them left the router 8 shorts there (top-route-4). A hard
+# blockage 3 um wide beyond the keep-out leaves the pins' wires room to
+# turn before they reach the cells. It starts past the rows' end caps,
+# which stand at the keep-out's edge and must stay in their rows.
+set stack_top 0
+foreach entry $buffers {
+  set stack_top [expr {max($stack_top, [[[lindex $entry 1] getBBox] yMax])}]
+}
+odb::dbBlockage_create $block [expr {$column + round(2.5 * $dbu)}] [expr {round($band * $dbu)}] \
+  [expr {$column + round(5.5 * $dbu)}] $stack_top
+
 # keep-outs and taps
 # Rows shorter than a channel are dropped, which leaves no row in the
-# channels under their blockages.
+# channels under their blockages. The grid's M5 and M6 straps stop 2 um
+# from every macro, so a row closer than that above or below one had rails
+# without a via to the straps: with a keep-out of 1.08 um the band's top
+# four rows under the partitions, fed only along their rails from the
+# channels, dropped up to 36% on a 50 um bump grid (an estimate on
+# top-route-4's layout, where sign-off's worst point was there too). Rows
+# now stop 2.43 um (nine rows) above and below a macro.
 tapcell -distance 25 \
   -tapcell_master $::env(TAP_CELL) \
   -endcap_master $::env(TAP_CELL) \
   -halo_width_x 2.16 \
-  -halo_width_y 1.08 \
+  -halo_width_y 2.43 \
   -row_min_width $::env(CHANNEL)
 
 # pins
