@@ -51,10 +51,14 @@ $(BUILD_DIR)/5_eco.odb: $(STAMPS_DIR)/eco
 	$(call run_stage,5_eco,$(OPENROAD) flow/scripts/eco.tcl)
 
 # final checks, database, DEF and netlist
+# A level with partitions (the top) fills the rows under its placement
+# blockages first (flow/scripts/finish_top.tcl).
 FINISH_INPUT := $(if $(ECO_LEVEL),5_eco,5_route)
-FINISH_TCL := $(if $(ECO_LEVEL),flow/scripts/finish_eco.tcl,flow/scripts/finish.tcl)
-FINISH_SCRIPTS := $(FINISH_TCL) $(if $(ECO_LEVEL),flow/scripts/finish.tcl) flow/scripts/load.tcl \
-  flow/scripts/report.tcl $(SDC_FILE)
+FINISH_BASE := $(if $(ECO_LEVEL),flow/scripts/finish_eco.tcl,flow/scripts/finish.tcl)
+export FINISH_BASE
+FINISH_TCL := $(if $(BLOCKS),flow/scripts/finish_top.tcl,$(FINISH_BASE))
+FINISH_SCRIPTS := $(FINISH_TCL) $(if $(BLOCKS),$(FINISH_BASE)) $(if $(ECO_LEVEL),flow/scripts/finish.tcl) \
+  flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE)
 
 $(STAMPS_DIR)/finish: $(BUILD_DIR)/$(FINISH_INPUT).odb FORCE
 	$(call update_stamp,$< $(BLOCK_VIEWS) $(FINISH_SCRIPTS) $(STAGE_COMMON),$(PLATFORM_VARS) $(LEVEL_VARS))
