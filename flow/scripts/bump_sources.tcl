@@ -1,8 +1,8 @@
 # bump sites of the top for the sign-off drop analysis
 # The package's micro-bumps sit on a 40 um grid centred on the die, VDD and
 # VSS on alternate sites. Each bump feeds the M9 straps of its net under its
-# 16 um pad, at points 2 um apart along the whole pad. Prints the [power]
-# table.
+# 16 um pad, at points 2 um apart along the whole pad. Writes the [power]
+# table to BUMP_TABLE.
 read_db $::env(PDN_ODB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -59,7 +59,10 @@ for {set row 0} {$row < $rows} {incr row} {
   }
 }
 
-puts "\[power\]"
+# written to a file: long lines on the console came out interleaved
+set stream [open $::env(BUMP_TABLE) w]
+puts $stream "\[power\]"
 foreach name {VDD VSS} {
-  puts "sources.$name = \[[join $points($name) {, }]\]"
+  puts $stream "sources.$name = \[[join $points($name) {, }]\]"
 }
+close $stream
