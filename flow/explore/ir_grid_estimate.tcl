@@ -13,7 +13,7 @@
 #   IRX_NET=VDD IRX_OUT=/tmp/vdd.csv openroad -exit flow/explore/ir_grid_estimate.tcl
 if {![info exists ::env(IRX_SOURCES)]} {
   read_db $::env(IRX_ODB)
-  set stream [open flow/scripts/pdn_top.tcl]
+  set stream [open [expr {[info exists ::env(IRX_PDN)] ? $::env(IRX_PDN) : "flow/scripts/pdn_top.tcl"}]]
   set text [read $stream]
   close $stream
   set kept {}

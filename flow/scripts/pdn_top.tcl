@@ -18,11 +18,16 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # M7 to M9 carry the whole die's current (about 0.5 A a rail) from the
-# bumps, at about 0.4 ohm a square on each layer, so they are as wide as the
-# technology allows (M8 and M9 at most 2.0 um), M8 and M9 on a 6 um pitch.
-# The first top grid, with 0.544 um M7 and 1.6 um M8 and M9 straps on
-# 21.6 um, dropped 45.6% on VDD at sign-off (top-route-4).
-add_pdn_stripe -grid core -layer M7 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 2.0
+# bumps, at about 0.4 ohm a square on each layer. M8 and M9 are as wide as
+# the technology allows (2.0 um) on a 6 um pitch. M7 may be at most 0.544 um
+# wide (the LEF's width table; the deck's M7.W.2 allows 640 nm, and 2.0 um
+# straps broke it in top-route-5), so its straps come twice as often as
+# before, on 5.4 um, which also doubles their vias onto the partitions'
+# M6 pins. The first top grid, with 0.544 um M7 straps on 10.8 um and 1.6 um
+# M8 and M9 straps on 21.6 um, dropped 45.6% on VDD at sign-off
+# (top-route-4); this one is estimated at 1.43% (flow/explore/
+# ir_grid_estimate.tcl on top-route-5's layout, bumps on 40 um).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
