@@ -720,11 +720,13 @@ ingest's inputs cost setup at SS. So the rest of the tree is brought to
 them: the target at each corner is the latest leaf's mean arrival, and from
 the roots down each tree buffer or clock gate whose whole subtree is over
 20 ps ahead of it at SS (14 ps at FF) gets BUFx4 delay buffers at its
-input, one chain for a whole branch where it can, in up to four rounds. On
-the third layout's placement this put every leaf with four registers or
-more within 25 ps of the registers' mean at both corners, and halved the
-hold buffers (3,876 to 1,911; a scratch run of the clock-tree stage), for
-about 80 ps more insertion delay.
+input, one chain for a whole branch where it can, in up to four rounds. In
+the fourth layout this put every leaf with four registers or more within
+27 ps of the registers' mean at both corners, for about 80 ps more
+insertion delay, and port skew passed at sign-off (see the run records).
+The entry registers' leaves still come about 19 ps after the mean at FF,
+so hold on the ``in_`` inputs (input delay 0) takes about 40 ps of hold
+buffers there, which cost about three times that at SS.
 
 Budgets
 -------
@@ -821,9 +823,11 @@ and their vias up to M5 stop 0.9 um from a macro, inside the placement halo
 cell has vias along its whole length. The top
 places M7 straps over the partitions onto those pins, under an M8 and M9
 mesh. Every layer from M4 up has about 0.4 ohm a square in the sign-off
-analysis, so the upper straps help only by their width: M7, M8 and M9 are
-2.0 um wide, the widest that the technology allows on M8 and M9, with M7
-on a 10.8 um pitch and M8 and M9 on 6 um. The top's rows stop 2.43 um
+analysis, so the upper straps help only by their width and number: M8 and
+M9 straps are 2.0 um wide, the widest that the technology allows, on a
+6 um pitch; M7 straps may be at most 0.544 um wide (the technology LEF's
+width table; the deck's M7.W.2 stops at 640 nm), so they stand on a 5.4 um
+pitch, twice the first grid's count. The top's rows stop 2.43 um
 above and below every macro, since its M5 and M6 straps stop 2 um from a
 macro and a closer row would have rails without a via to them.
 
@@ -832,12 +836,13 @@ assumed on a 40 um grid centred on the die with VDD and VSS on alternate
 sites: each bump feeds the M9 straps of its net under its 16 um pad, at
 points 2 um apart. The partition's analysis feeds it at its M6 pins.
 
-The first grid (0.544 um M7, 1.6 um M8 and M9 on 21.6 um, bumps assumed on
-a 150 um grid) read 45.6% on VDD and 52.7% on VSS at the first sign-off of
-the top. Estimates with the present grid on that layout (see the run
-records) put the worst point, outside the rows now removed, at the
-partitions' supply pins: 2.1% with bumps on a 50 um grid and 1.7% on a
-40 um grid. Both pitches are usual for micro-bumps.
+The first grid (0.544 um M7 on 10.8 um, 1.6 um M8 and M9 on 21.6 um, bumps
+assumed on a 150 um grid) read 45.6% on VDD and 52.7% on VSS at the first
+sign-off of the top. With 2.0 um M7 straps on 10.8 um and bumps on a 40 um
+grid the second sign-off read 1.74% and 1.70%, worst at the partitions'
+supply pins, but those M7 straps break M7.W.2. The present grid is
+estimated at 1.43% on VDD and 1.51% on VSS on the second layout (see the
+run records); it has not been signed off yet.
 
 Threshold voltages
 ------------------

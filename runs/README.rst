@@ -165,7 +165,7 @@ rest on the SRAMs' typical-only timing views are estimates.
      - a6b825d, 12 threads, on cluster-route-5
      - ``fie_engine``
      - final database and GDS before the ECO stage; signoff run: 21 passed,
-       9 failed (runs/signoff-fie_engine.txt)
+       9 failed (runs/signoff-fie_engine.txt as of 530a43d)
      - -71.6 (routed, extracted)
      - -2,273.5
      - -19.9 (FF)
@@ -181,4 +181,16 @@ rest on the SRAMs' typical-only timing views are estimates.
      - -3.0 (FF)
      - 0
      - 720 router markers after 20 passes
+     - 180,529 die
+   * - top-route-5
+     - d86991f, final stage of 7212fbf, 12 threads, on cluster-route-5
+     - ``fie_engine``
+     - final database and GDS without the ECO stage; signoff run: 22 passed,
+       ir failed on its pending row only, 7 open (runs/signoff-fie_engine.txt,
+       runs/fourth-layout.rst)
+     - -13.8 (routed, extracted); -27.5 in sign-off
+     - -173.9
+     - -4.6 (FF)
+     - 0
+     - 4 router markers after 18 passes; 142 M7.W.2 markers (deck)
      - 180,529 die

@@ -107,7 +107,7 @@ First sign-off of the top
 -------------------------
 
 ``signoff run signoff/fie_engine.toml`` on top-route-4's final database
-(runs/signoff-fie_engine.txt, 2,141 s with 8 jobs): 21 checks passed,
+(runs/signoff-fie_engine.txt as of 530a43d, 2,141 s with 8 jobs): 21 checks passed,
 among them equiv, rtl, gatesim (24 items), bench, coverage, mutants,
 structure, grid, parasitics, corners, macros, power (342.4 mW, an estimate),
 levels and lock. It failed:

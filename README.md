@@ -2,7 +2,7 @@
 
 Bogan-FIE is the gradient-boosted forest inference engine of a tabular-inference card. One engine holds a model of up to 256 trees of depth 6 over 64 features of 8-bit bins, and scores batches of 64 samples at 32 node evaluations per cycle, a full batch every 3,584 cycles. It is written in SystemVerilog and implemented in ASAP7 at 1.0 GHz as two levels: the top `fie_engine` and the tree-cluster partition `fie_cluster`, which is hardened once and placed four times.
 
-**Status: not signed off.** RTL is frozen (Plan, section RTL freeze). `fie_cluster` is signed off: SIGNOFF PASS, 28 checks pass, rebuilt from a clean checkout with the same figures (run cluster-route-5, runs/signoff-fie_cluster.txt). `fie_engine` has its first GDS and full sign-off run (run top-route-4, runs/signoff-fie_engine.txt): 21 checks pass, and routing, LVS and DRC (router shorts beside the feature buffers), slack (-71.6 ps setup at SS, -6.5 ps hold at FF), electrical, clocks (port skew at the ingest's entry registers), IR drop (45.6%, the upper grid and bump plan), crossings (entries added since) and record fail. That run was made before the top's ECO stage existed. The ECO stage's first run took setup to -41.7 ps and hold to -3.0 ps but left 720 router markers, and was not taken (run top-eco-1). The top's IR drop and port skew need it rebuilt from its power grid and clock tree (runs/third-layout.rst); `signoff/pending` lists each failure with its cause.
+**Status: not signed off.** RTL is frozen (Plan, section RTL freeze). `fie_cluster` is signed off: SIGNOFF PASS, 28 checks pass, rebuilt from a clean checkout with the same figures (run cluster-route-5, runs/signoff-fie_cluster.txt). `fie_engine` had its second full sign-off run on run top-route-5 (runs/signoff-fie_engine.txt, runs/fourth-layout.rst): 22 checks pass, among them IR drop (1.74%, 1.70%), port skew and crossings. Open: DRC (the grid's 2.0 um M7 straps break M7.W.2), slack (-27.5 ps setup at SS into the ingest's entry registers, -4.6 ps hold at FF), electrical (3 slews), clocks (one clock pin's slew), routing and LVS (4 router markers, 1 short, beside the feature buffers) and record. The grid now has legal 0.544 um M7 straps on a 5.4 um pitch, estimated at 1.43% and 1.51%, and is not yet signed off (run top-route-6). `signoff/pending` lists each open item with its cause.
 
 <img src="runs/fie_cluster_final.png" alt="routed fie_cluster" width="240">
 
@@ -12,16 +12,16 @@ Bogan-FIE is the gradient-boosted forest inference engine of a tabular-inference
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | `fie_cluster` signed off: setup +204.7 ps (SS), hold +13.6 ps (FF); `fie_engine` before its ECO stage: setup -71.6 ps (SS, TNS -2,273 ps), hold -6.5 ps (FF) in sign-off, at the ingest and feature buffer | cluster-route-5 sign-off; top-route-4 sign-off |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | `fie_cluster` signed off: setup +204.7 ps (SS), hold +13.6 ps (FF); `fie_engine`: setup -27.5 ps (SS, 87 endpoints, `in_data` into the entry registers), hold -4.6 ps (FF, 6 endpoints) in sign-off | cluster-route-5 sign-off; top-route-5 sign-off |
 | throughput | full batch every 3,584 cycles | 3,584 cycles (`bench_batch_cycles`, RTL) | sign-off bench |
 | cluster size | about 21,000 cells, 12 macros | 13,722 cells synthesized, 18,543 placed and routed (without taps and fill), 12 macros | cluster-route-5 |
-| top size | about 17,000 cells, 5 macros | 15,274 cells synthesized, 27,730 routed (without taps, fill and macros), 5 macros | top-route-4 |
+| top size | about 17,000 cells, 5 macros | 15,274 cells synthesized, 25,687 routed (without taps, fill and macros), 5 macros | top-route-5 |
 | partition outline | 1.3:1, 54% starting utilization | 148.6 x 192.2 um (1.29:1), 54.1% as sized, 56% routed | cluster-route-5 |
-| top outline | strip about 3:1, channels at most 12 um | 765 x 236 um (3.24:1), 11.95 um channels | own check, top-route-4 |
-| SLVT share | at most 32% of cells | 0.50% in the routed top, 0.00% in the routed partition, 0.14% over the chip | own check, top-route-4 |
-| broadcast and leaf-return latency | at most 4 cycles, equal in all four placements | 4 and 4 edges in all four placements, flat routed netlist simulation, all 64 scores right | own check, top-route-4 |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.81% (VDD), 0.56% (VSS); top 45.6% (VDD), 52.7% (VSS), far over its share | cluster-route-5 and top-route-4 sign-off |
-| flat timing with parasitics | closed across both levels | not closed: -85.7 ps setup (func, SS), -2.7 ps hold (func, FF), before the top's ECO stage | own check, top-route-4 |
+| top outline | strip about 3:1, channels at most 12 um | 765 x 236 um (3.24:1), 11.95 um channels | own check, top-route-5 |
+| SLVT share | at most 32% of cells | 0.33% in the routed top, 0.00% in the routed partition, 0.09% over the chip | own check, top-route-5 |
+| broadcast and leaf-return latency | at most 4 cycles, equal in all four placements | 4 and 4 edges in all four placements, flat routed netlist simulation, all 64 scores right | own check, top-route-5 |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.81% (VDD), 0.56% (VSS); top 1.74% (VDD), 1.70% (VSS) with bumps on a 40 um grid, on M7 straps that break M7.W.2 (estimates: the memories' power is typical only) | cluster-route-5 and top-route-5 sign-off |
+| flat timing with parasitics | closed across both levels | not closed: -32.9 ps setup (func, SS), -4.6 ps hold (FF) | own check, top-route-5 |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 
@@ -55,7 +55,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 
     make all
 
-The top (`FINISH_REPAIR = 0`) has an ECO stage between routing and the final stage (`make eco`): it repairs slew, capacitance, setup and hold on the extracted wires and buffers output ports that also feed logic, holding every unchanged cell in place and routing again only the touched nets. Its first run left 720 router markers (run top-eco-1), so the final stage reads its database only with `make gds ECO=1`; plain `make gds` rebuilds the layout that was signed off (run top-route-4). The partition repairs in its final stage instead.
+The top (`FINISH_REPAIR = 0`) has an ECO stage between routing and the final stage (`make eco`): it repairs slew, capacitance, setup and hold on the extracted wires and buffers output ports that also feed logic, holding every unchanged cell in place and routing again only the touched nets. Its first run left 720 router markers (run top-eco-1), so the final stage reads its database only with `make gds ECO=1`; plain `make gds` rebuilds the layout without it (runs top-route-4 and top-route-5 were signed off so). The partition repairs in its final stage instead.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on `fie_cluster` and then on `fie_engine` (both modes), and then the project's own checks on the signed-off netlists and parasitics: flat timing across both levels at SS and FF, the flat-netlist latency simulation in all four placements, the scan shift through all 21 chains, the four-state reset simulation, the SLVT share, and the outline, channels and clock figures. Only SIGNOFF PASS from the `signoff` command is sign-off; the own checks cover what it leaves out.
 
