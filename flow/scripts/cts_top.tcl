@@ -349,6 +349,68 @@ foreach net [clock_driver_nets] {
   }
 }
 legalize
+
+# far registers
+# The tree builder can put a register in a leaf whose other registers stand
+# far off: accumulate_sum[0]_reg hung 125 um from its leaf buffer, whose
+# other three registers stood within 32 um of it, and its clock pin's slew
+# at TT broke the 60 ps limit (top-route-5). A register over 60 um from its
+# leaf buffer, on the ungated tree, moves to the nearest other ungated leaf
+# buffer within 40 um of it.
+proc on_port_tree {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+set leaves {}
+foreach net [clock_driver_nets] {
+  set registers 0
+  foreach iterm [clock_sink_pins $net] {
+    if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers && [on_port_tree $net]} {
+    lassign [[$net getFirstOutput] getAvgXY] ok x y
+    lappend leaves [list $net $x $y]
+  }
+}
+set moved_registers 0
+foreach leaf $leaves {
+  lassign $leaf net bx by
+  foreach iterm [clock_sink_pins $net] {
+    if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if {abs($x - $bx) + abs($y - $by) <= 60 * $dbu} {
+      continue
+    }
+    set best ""
+    foreach other $leaves {
+      lassign $other onet ox oy
+      set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+      if {$onet ne $net && $distance <= 40 * $dbu && ($best eq "" || $distance < $best_distance)} {
+        set best $onet
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved_registers
+      puts "cts: [[$iterm getInst] getName] moved from [$net getName] to [$best getName]"
+    }
+  }
+}
+puts "cts: $moved_registers registers moved to a nearer leaf"
 set repeaters 0
 set step [expr {80.0 * $dbu}]
 foreach net [clock_driver_nets] {
