@@ -33,13 +33,14 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS_DIR)/route
 
 # ECO on the routed database
 # A level whose final stage repairs nothing (FINISH_REPAIR = 0, the top) has
-# an ECO stage between routing and the final stage. Its first run repaired
-# timing but left 720 router markers (top-eco-1), so the final stage reads
-# the ECO's database only when asked: make gds ECO=1.
+# an ECO stage between routing and the final stage, and its final stage
+# reads the ECO's database. Its first run left 720 router markers
+# (top-eco-1); on top-route-5 it ended with 0 markers, +5.4 ps setup at SS
+# and +3.6 ps hold at FF (top-eco-2). make gds ECO=0 leaves it out.
 # A level's own setting only, never one exported from the level above.
 FINISH_REPAIR := $(if $(filter file,$(origin FINISH_REPAIR)),$(FINISH_REPAIR),1)
 export FINISH_REPAIR
-ECO_LEVEL := $(if $(filter 1,$(ECO)),$(filter 0,$(FINISH_REPAIR)))
+ECO_LEVEL := $(if $(filter 0,$(ECO)),,$(filter 0,$(FINISH_REPAIR)))
 ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE)
 .PHONY: eco
 eco: $(BUILD_DIR)/5_eco.odb

@@ -230,3 +230,35 @@ pass. Flat timing across both levels fails: -32.9 ps setup in func at SS
 and -4.6 ps hold at FF in both modes, the same paths as the sign-off's. The
 four-state reset simulation fails as before: 20 of 21 scan outputs are
 unknown after reset, since the chains end on data flops without a reset.
+
+ECO stage on top-route-5
+------------------------
+
+The ECO stage (flow/scripts/eco.tcl, unchanged) ran in a scratch build on
+top-route-5's routed database, on 6 threads beside the sign-off run, in
+about 75 minutes (run top-eco-2). Repair on the extracted wires fixed 9
+slews with 4 buffers, resized 40 cells for setup (36 endpoints, 36 of them
+by threshold voltage) and added 38 hold buffers (37 endpoints); 25,651
+cells were held and 48 nets routed again. Detailed routing came down 394,
+166, 143, 4, 3, 3, 2, 2, 2, 2 and 0 markers. Extracted::
+
+    slow  setup wns     5.4 ps  tns       0.0 ps  hold wns     9.2 ps
+    fast  setup wns   149.4 ps  tns       0.0 ps  hold wns     3.6 ps
+    slew violations 1, capacitance violations 0
+
+With the column beside the feature buffers no longer packed, the stage now
+converges, and the top's final stage reads its database by default (``make
+gds ECO=0`` leaves it out). Its result was not signed off: top-route-5's
+grid breaks M7.W.2 whatever the ECO does, so the next sign-off is of
+top-route-6 with its ECO stage.
+
+The flow's own figures read better than the sign-off's on top-route-5:
+-13.8 against -27.5 ps setup at SS, on the same ``in_data`` paths. The
+sign-off counts port budgets from the mean clock arrival over all registers
+of the flat layout, the partitions' included, and the partitions' registers
+come about 33 ps after the top's at SS (the outline check puts the
+partitions' clock pins 200.6 ps before the top's mean; their own mean
+latency is 234.1 ps), while the flow's constraints see only the top's
+registers. The partitions' clock should come earlier by that much, or the
+flow's margin on the ``in_`` and ``score_`` ports should cover it; neither
+is done yet.

@@ -55,7 +55,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 
     make all
 
-The top (`FINISH_REPAIR = 0`) has an ECO stage between routing and the final stage (`make eco`): it repairs slew, capacitance, setup and hold on the extracted wires and buffers output ports that also feed logic, holding every unchanged cell in place and routing again only the touched nets. Its first run left 720 router markers (run top-eco-1), so the final stage reads its database only with `make gds ECO=1`; plain `make gds` rebuilds the layout without it (runs top-route-4 and top-route-5 were signed off so). The partition repairs in its final stage instead.
+The top (`FINISH_REPAIR = 0`) has an ECO stage between routing and the final stage (`make eco`): it repairs slew, capacitance, setup and hold on the extracted wires and buffers output ports that also feed logic, holding every unchanged cell in place and routing again only the touched nets, and the top's final stage reads its database. Its first run left 720 router markers (run top-eco-1); on top-route-5 it ended with 0 markers, +5.4 ps setup at SS and +3.6 ps hold at FF (run top-eco-2, not signed off). `make gds ECO=0` leaves it out, as runs top-route-4 and top-route-5 were built for their sign-off runs. The partition repairs in its final stage instead.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on `fie_cluster` and then on `fie_engine` (both modes), and then the project's own checks on the signed-off netlists and parasitics: flat timing across both levels at SS and FF, the flat-netlist latency simulation in all four placements, the scan shift through all 21 chains, the four-state reset simulation, the SLVT share, and the outline, channels and clock figures. Only SIGNOFF PASS from the `signoff` command is sign-off; the own checks cover what it leaves out.
 
