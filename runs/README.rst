@@ -194,3 +194,13 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0
      - 4 router markers after 18 passes; 142 M7.W.2 markers (deck)
      - 180,529 die
+   * - top-eco-2
+     - scratch run of flow/scripts/eco.tcl of d86991f on top-route-5, 6 threads
+     - ``fie_engine``
+     - ECO stage done, not signed off (the grid of top-route-5 breaks M7.W.2)
+     - +5.4 (routed, extracted)
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0 router markers after 11 passes
+     - 180,529 die

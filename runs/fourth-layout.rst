@@ -237,7 +237,7 @@ ECO stage on top-route-5
 The ECO stage (flow/scripts/eco.tcl, unchanged) ran in a scratch build on
 top-route-5's routed database, on 6 threads beside the sign-off run, in
 about 75 minutes (run top-eco-2). Repair on the extracted wires fixed 9
-slews with 4 buffers, resized 40 cells for setup (36 endpoints, 36 of them
+slews with 4 buffers, resized 40 cells for setup on 36 endpoints (36 cells
 by threshold voltage) and added 38 hold buffers (37 endpoints); 25,651
 cells were held and 48 nets routed again. Detailed routing came down 394,
 166, 143, 4, 3, 3, 2, 2, 2, 2 and 0 markers. Extracted::
