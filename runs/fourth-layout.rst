@@ -262,3 +262,18 @@ latency is 234.1 ps), while the flow's constraints see only the top's
 registers. The partitions' clock should come earlier by that much, or the
 flow's margin on the ``in_`` and ``score_`` ports should cover it; neither
 is done yet.
+
+Top route 6 (running at the end of the pass)
+--------------------------------------------
+
+Run top-route-6 (e36381d's power grid and clock-tree scripts, started from
+the power grid on 12 threads; the ECO stage was not yet the default when
+its make started) rebuilds the top on the legal M7 straps. Its placement
+and clock tree read as top-route-5's (-22.3 ps setup at SS, +7.4 ps hold
+at FF, 3,455 hold buffers), with ``accumulate_sum[0]_reg`` moved to a
+nearer leaf. After repair on global routes it read -106.6 ps setup at SS
+(TNS -2,061.1 ps) and +9.2 ps hold at FF: repair had reached +1.4 ps, and
+the last incremental global route lost the rest (top-route-5: -39.5 ps at
+the same point); the paths are not yet read. Detailed routing stood at 227
+markers after its twelfth pass when this record was written. Its final
+stage, ECO stage and sign-off are for the next pass.
