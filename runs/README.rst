@@ -204,3 +204,13 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0
      - 0 router markers after 11 passes
      - 180,529 die
+   * - top-route-6
+     - 822a12c, 12 threads, on cluster-route-5
+     - ``fie_engine``
+     - detailed routing, running at the end of the pass
+     - -106.6 (after repair on global routes)
+     - -2,061.1
+     - +9.2 (FF)
+     - 0
+     - 227 router markers after 12 passes
+     - 180,529 die

@@ -266,7 +266,7 @@ is done yet.
 Top route 6 (running at the end of the pass)
 --------------------------------------------
 
-Run top-route-6 (e36381d's power grid and clock-tree scripts, started from
+Run top-route-6 (the scripts of 822a12c, started from
 the power grid on 12 threads; the ECO stage was not yet the default when
 its make started) rebuilds the top on the legal M7 straps. Its placement
 and clock tree read as top-route-5's (-22.3 ps setup at SS, +7.4 ps hold
