@@ -12,7 +12,10 @@ BLOCK_VIEWS := $(BLOCK_LIBS) $(BLOCK_LIBS:_slow.lib=_fast.lib) $(BLOCK_LIBS:_slo
 # A level's own script only, never one exported from the level above. The
 # top reads the partitions' insertion delays from their clock reports.
 CTS_TCL := $(if $(filter file,$(origin CTS_TCL)),$(CTS_TCL),flow/scripts/cts.tcl)
-CTS_SCRIPTS := $(CTS_TCL) flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE)
+# A level with partitions counts their registers into the mean clock arrival
+# that its port budgets count from.
+FLAT_MEAN := $(if $(BLOCKS),flow/scripts/flat_mean.tcl)
+CTS_SCRIPTS := $(CTS_TCL) flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE) $(FLAT_MEAN)
 BLOCK_CLOCKS := $(foreach b,$(BLOCKS),build/$(b)/reports/final_clock.rpt)
 
 $(STAMPS_DIR)/cts: $(BUILD_DIR)/4_place.odb $(BLOCK_LIBS) FORCE
@@ -23,7 +26,7 @@ $(BUILD_DIR)/5_cts.odb: $(STAMPS_DIR)/cts
 
 # global route with repair, fill, detailed route
 ROUTE_TCL := $(if $(filter file,$(origin ROUTE_TCL)),$(ROUTE_TCL),flow/scripts/route.tcl)
-ROUTE_SCRIPTS := $(ROUTE_TCL) flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE)
+ROUTE_SCRIPTS := $(ROUTE_TCL) flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE) $(FLAT_MEAN)
 
 $(STAMPS_DIR)/route: $(BUILD_DIR)/5_cts.odb FORCE
 	$(call update_stamp,$< $(BLOCK_VIEWS) $(ROUTE_SCRIPTS) $(STAGE_COMMON),$(PLATFORM_VARS) $(LEVEL_VARS))
@@ -41,7 +44,7 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS_DIR)/route
 FINISH_REPAIR := $(if $(filter file,$(origin FINISH_REPAIR)),$(FINISH_REPAIR),1)
 export FINISH_REPAIR
 ECO_LEVEL := $(if $(filter 0,$(ECO)),,$(filter 0,$(FINISH_REPAIR)))
-ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE)
+ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE) $(FLAT_MEAN)
 .PHONY: eco
 eco: $(BUILD_DIR)/5_eco.odb
 
@@ -59,7 +62,7 @@ FINISH_BASE := $(if $(ECO_LEVEL),flow/scripts/finish_eco.tcl,flow/scripts/finish
 export FINISH_BASE
 FINISH_TCL := $(if $(BLOCKS),flow/scripts/finish_top.tcl,$(FINISH_BASE))
 FINISH_SCRIPTS := $(FINISH_TCL) $(if $(BLOCKS),$(FINISH_BASE)) $(if $(ECO_LEVEL),flow/scripts/finish.tcl) \
-  flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE)
+  flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE) $(FLAT_MEAN)
 
 $(STAMPS_DIR)/finish: $(BUILD_DIR)/$(FINISH_INPUT).odb FORCE
 	$(call update_stamp,$< $(BLOCK_VIEWS) $(FINISH_SCRIPTS) $(STAGE_COMMON),$(PLATFORM_VARS) $(LEVEL_VARS))

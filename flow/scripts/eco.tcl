@@ -18,8 +18,6 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $lib
   }
 }
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
@@ -28,6 +26,13 @@ set block [ord::get_db_block]
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_route.spef
 }
+# The SDC follows the extracted wires, so that its port budgets count from
+# the register nearest the mean clock arrival with those wires, and
+# flow/scripts/flat_mean.tcl counts the partitions' registers into that
+# mean, as sign-off does.
+source flow/scripts/flat_mean.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 
 proc report_corners {file} {
   set stream [open $file w]

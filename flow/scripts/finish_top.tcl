@@ -26,4 +26,7 @@ proc read_db {args} {
   filler_placement -prefix FILLER_CHANNEL_ $fillers
   puts "finish: $removed placement blockages removed, [expr {[llength [$block getInsts]] - $before}] fillers under them"
 }
+# flow/scripts/flat_mean.tcl counts the partitions' registers into the mean
+# clock arrival that the SDC's port budgets count from, as sign-off does.
+source flow/scripts/flat_mean.tcl
 source $::env(FINISH_BASE)

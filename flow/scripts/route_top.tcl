@@ -11,8 +11,6 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $lib
   }
 }
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
@@ -36,6 +34,18 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 tee -quiet -file $reports/route_global.rpt \
   "global_route -congestion_iterations 30 -congestion_report_file $reports/route_congestion.rpt -verbose"
 
+# constraints on global routes
+# The SDC's port budgets count from the register nearest the mean clock
+# arrival, chosen when the SDC is read, so it is read once the global routes
+# give the clock nets their wires: read on the clock-tree database before any
+# wire was estimated, the chosen register arrived 29 ps after the mean at SS
+# (top-route-6's clock-tree database). flow/scripts/flat_mean.tcl counts the
+# partitions' registers into that mean, as sign-off does.
+estimate_parasitics -global_routing
+source flow/scripts/flat_mean.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
 # repair on global routes
 # scan_en is released for repair, as after the tree. Hold gets 15 ps here,
 # because extraction reads hold a few ps below its global-route figure.
@@ -58,6 +68,27 @@ legalize
 global_route -end_incremental
 global_connect
 estimate_parasitics -global_routing
+
+# second setup round
+# The last incremental global route can undo setup repair: top-route-6 had
+# reached +1.4 ps at SS before hold repair, and read -106.6 ps after it, when
+# legalizing the hold buffers in the west column had moved cells up to
+# 26.9 um. Setup is repaired once more on the new routes, and the worst
+# paths before and after go to the report.
+tee -quiet -file $reports/route_global_timing.rpt \
+  "report_checks -path_delay max -group_path_count 5 -format end -scenes slow"
+if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  global_route -start_incremental
+  legalize
+  global_route -end_incremental
+  global_connect
+  estimate_parasitics -global_routing
+}
+tee -quiet -append -file $reports/route_global_timing.rpt \
+  "report_checks -path_delay max -group_path_count 5 -format end -scenes slow"
+tee -quiet -append -file $reports/route_global_timing.rpt \
+  "report_checks -path_delay min -group_path_count 5 -format end -scenes fast"
 set_case_analysis 0 [get_ports scan_en]
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
