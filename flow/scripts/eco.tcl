@@ -128,55 +128,12 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
-# relief where routing left markers
-# The routing stage can stop with markers packed in a few um2: in top-route-7
-# all 339 lay in x = 43.4 to 46.6 um, y = 44 to 57 um, beside the first
-# feature buffer's pins, where 1,000 cells stood in 200 um2, and the count
-# had not changed in the last seven passes. Cells within 3 um of a marker
-# are not held: they get a site of padding on either side, so that the
-# legalization below spreads them, and the nets that the markers name lose
-# their wires, so that the router starts afresh there.
-set marker_boxes {}
-set marker_nets {}
-set stream [open $reports/route_drc.rpt]
-foreach line [split [read $stream] \n] {
-  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-    foreach source [regexp -all -inline {\S+} $sources] {
-      if {[regexp {^net:(.+)$} $source -> name]} {
-        dict set marker_nets $name 1
-      }
-    }
-  } elseif {[regexp {bbox = \(\s*(\S+),\s*(\S+)\s*\) - \(\s*(\S+),\s*(\S+)\s*\)} $line -> x1 y1 x2 y2]} {
-    lappend marker_boxes [list [expr {round(($x1 - 3) * $dbu)}] [expr {round(($y1 - 3) * $dbu)}] \
-      [expr {round(($x2 + 3) * $dbu)}] [expr {round(($y2 + 3) * $dbu)}]]
-  }
-}
-close $stream
-set relief {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach marker $marker_boxes {
-    lassign $marker mx1 my1 mx2 my2
-    if {[$box xMin] < $mx2 && $mx1 < [$box xMax] && [$box yMin] < $my2 && $my1 < [$box yMax]} {
-      dict set relief $inst 1
-      break
-    }
-  }
-}
-if {[dict size $relief]} {
-  set_placement_padding -instances [get_cells [lmap inst [dict keys $relief] {$inst getName}]] -left 1 -right 1
-}
-puts "eco: [llength $marker_boxes] routing markers, [dict size $relief] cells near them padded, [dict size $marker_nets] nets named"
-
 # Cells that repair leaves as they were stay where they are.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
-      && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $relief $inst]} {
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -187,9 +144,6 @@ if {[catch {detailed_placement} message]} {
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
-}
-if {[dict size $relief]} {
-  set_placement_padding -instances [get_cells [lmap inst [dict keys $relief] {$inst getName}]] -left 0 -right 0
 }
 set changed_cells 0
 foreach inst [$block getInsts] {
@@ -208,16 +162,6 @@ dict for {name pins} [pin_places] {
       odb::dbWire_destroy $wire
       incr rerouted
     }
-  }
-}
-foreach name [dict keys $marker_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ {}} $name]]
-  }
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
   }
 }
 puts "eco: $rerouted nets routed again"
