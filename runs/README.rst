@@ -207,10 +207,30 @@ rest on the SRAMs' typical-only timing views are estimates.
    * - top-route-6
      - 822a12c, 12 threads, on cluster-route-5
      - ``fie_engine``
-     - detailed routing, running at the end of the pass
+     - detailed routing, stopped with the session (no routed database)
      - -106.6 (after repair on global routes)
      - -2,061.1
      - +9.2 (FF)
      - 0
-     - 227 router markers after 12 passes
+     - 208 router markers after 15 passes
+     - 180,529 die
+   * - top-route-7
+     - d29a8c0, 14 threads, from top-route-6's placement
+     - ``fie_engine``
+     - detailed route done; scratch final stage (no ECO) and signoff --only ir,drc,slack
+     - -83.4 (routed, extracted; sign-off -83.4)
+     - -4,401.0
+     - -16.0 (SS), -14.4 (FF); sign-off -17.4 (FF)
+     - 0
+     - 758 router markers after 18 passes, all in 3 x 13 um beside the first feature buffer; ir pass (1.44%, 1.68%); no M7.W.2
+     - 180,529 die
+   * - top-eco-3
+     - 5e2dad7, 14 threads, on top-route-7
+     - ``fie_engine``
+     - ECO stage, stopped in its incremental global route after two hours
+     - +5.2 (after repair, before routing)
+     - 0
+     - +5.2 (after repair)
+     - not reached
+     - not reached
      - 180,529 die

@@ -2,7 +2,7 @@
 
 Bogan-FIE is the gradient-boosted forest inference engine of a tabular-inference card. One engine holds a model of up to 256 trees of depth 6 over 64 features of 8-bit bins, and scores batches of 64 samples at 32 node evaluations per cycle, a full batch every 3,584 cycles. It is written in SystemVerilog and implemented in ASAP7 at 1.0 GHz as two levels: the top `fie_engine` and the tree-cluster partition `fie_cluster`, which is hardened once and placed four times.
 
-**Status: not signed off.** RTL is frozen (Plan, section RTL freeze). `fie_cluster` is signed off: SIGNOFF PASS, 28 checks pass, rebuilt from a clean checkout with the same figures (run cluster-route-5, runs/signoff-fie_cluster.txt). `fie_engine` had its second full sign-off run on run top-route-5 (runs/signoff-fie_engine.txt, runs/fourth-layout.rst): 22 checks pass, among them IR drop (1.74%, 1.70%), port skew and crossings. Open: DRC (the grid's 2.0 um M7 straps break M7.W.2), slack (-27.5 ps setup at SS into the ingest's entry registers, -4.6 ps hold at FF), electrical (3 slews), clocks (one clock pin's slew), routing and LVS (4 router markers, 1 short, beside the feature buffers) and record. The grid now has legal 0.544 um M7 straps on a 5.4 um pitch, estimated at 1.43% and 1.51%, and is not yet signed off (run top-route-6). `signoff/pending` lists each open item with its cause.
+**Status: not signed off.** RTL is frozen (Plan, section RTL freeze). `fie_cluster` is signed off: SIGNOFF PASS, 28 checks pass, rebuilt from a clean checkout with the same figures (run cluster-route-5, runs/signoff-fie_cluster.txt). `fie_engine` had its second full sign-off run on run top-route-5 (runs/signoff-fie_engine.txt, runs/fourth-layout.rst): 22 checks pass, among them IR drop (1.74%, 1.70%), port skew and crossings. Open: DRC (the grid's 2.0 um M7 straps break M7.W.2), slack (-27.5 ps setup at SS into the ingest's entry registers, -4.6 ps hold at FF), electrical (3 slews), clocks (one clock pin's slew), routing and LVS (4 router markers, 1 short, beside the feature buffers) and record. The grid now has legal 0.544 um M7 straps on a 5.4 um pitch. On run top-route-7, built on it, a partial run (`signoff run --only ir,drc,slack`, no sign-off) read IR drop 1.44% and 1.68% (pass) and no M7.W.2 marker, but detailed routing left 758 markers in a 3 x 13 um spot beside the first feature buffer, where DRC fails and setup misses by 83.4 ps at SS (runs/fifth-layout.rst); its ECO stage was stopped. `signoff/pending` lists each open item with its cause.
 
 <img src="runs/fie_cluster_final.png" alt="routed fie_cluster" width="240">
 
