@@ -262,6 +262,20 @@ foreach entry $buffers {
 odb::dbBlockage_create $block [expr {$column + round(2.5 * $dbu)}] [expr {round($band * $dbu)}] \
   [expr {$column + round(5.5 * $dbu)}] $stack_top
 
+# thinned rows beyond the fan-out channel
+# Past the hard blockage the cells that the pins pull east still stood at
+# 125 um2 in 200 um2 beside the first feature buffer's pins, and the router
+# left 758 markers in 3 x 13 um there (top-route-7). A partial blockage over
+# the next FANOUT_THIN um lets global placement fill those rows only to
+# FANOUT_DENSITY percent, so the pins' wires meet fewer cells before they
+# turn. Legalization and later stages ignore it.
+set thin [odb::dbBlockage_create $block [expr {$column + round(5.5 * $dbu)}] \
+  [expr {round($band * $dbu)}] [expr {$column + round((5.5 + $::env(FANOUT_THIN)) * $dbu)}] $stack_top]
+$thin setMaxDensity $::env(FANOUT_DENSITY)
+puts $report [format "fan-out channel x %.3f to %.3f, thinned to %s%% up to x %.3f" \
+  [um [expr {$column + round(2.5 * $dbu)}]] [um [expr {$column + round(5.5 * $dbu)}]] \
+  $::env(FANOUT_DENSITY) [um [expr {$column + round((5.5 + $::env(FANOUT_THIN)) * $dbu)}]]]
+
 # keep-outs and taps
 # Rows shorter than a channel are dropped, which leaves no row in the
 # channels under their blockages. The grid's M5 and M6 straps stop 2 um
