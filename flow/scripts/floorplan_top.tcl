@@ -264,17 +264,26 @@ odb::dbBlockage_create $block [expr {$column + round(2.5 * $dbu)}] [expr {round(
 
 # thinned rows beyond the fan-out channel
 # Past the hard blockage the cells that the pins pull east still stood at
-# 125 um2 in 200 um2 beside the first feature buffer's pins, and the router
-# left 758 markers in 3 x 13 um there (top-route-7). A partial blockage over
-# the next FANOUT_THIN um lets global placement fill those rows only to
-# FANOUT_DENSITY percent, so the pins' wires meet fewer cells before they
-# turn. Legalization and later stages ignore it.
-set thin [odb::dbBlockage_create $block [expr {$column + round(5.5 * $dbu)}] \
-  [expr {round($band * $dbu)}] [expr {$column + round((5.5 + $::env(FANOUT_THIN)) * $dbu)}] $stack_top]
-$thin setMaxDensity $::env(FANOUT_DENSITY)
-puts $report [format "fan-out channel x %.3f to %.3f, thinned to %s%% up to x %.3f" \
+# 142 um2 in 200 um2 beside the first feature buffer's pins after the clock
+# tree, and the router left 758 markers in 3 x 13 um there (top-route-7).
+# Over the next FANOUT_THIN um, FANOUT_BLOCKED rows of every FANOUT_PERIOD
+# are blocked, so that placement and every later legalization fill those
+# columns only partly and the pins' wires meet fewer cells before they turn.
+# A partial blockage did the same in global placement, but legalization
+# takes it as a hard one: 1,234 cells found no site (run top-place-8a).
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set period [expr {$::env(FANOUT_PERIOD) * $row_height}]
+set thin_left [expr {$column + round(5.5 * $dbu)}]
+set thin_right [expr {$column + round((5.5 + $::env(FANOUT_THIN)) * $dbu)}]
+set row_bottom [expr {[$core yMin] + int(ceil(($band * $dbu - [$core yMin]) / double($row_height))) * $row_height}]
+set thin_rows 0
+for {set y $row_bottom} {$y + $period <= $stack_top} {incr y $period} {
+  odb::dbBlockage_create $block $thin_left $y $thin_right [expr {$y + $::env(FANOUT_BLOCKED) * $row_height}]
+  incr thin_rows $::env(FANOUT_BLOCKED)
+}
+puts $report [format "fan-out channel x %.3f to %.3f; x %.3f to %.3f with %d rows blocked, %s of every %s" \
   [um [expr {$column + round(2.5 * $dbu)}]] [um [expr {$column + round(5.5 * $dbu)}]] \
-  $::env(FANOUT_DENSITY) [um [expr {$column + round((5.5 + $::env(FANOUT_THIN)) * $dbu)}]]]
+  [um $thin_left] [um $thin_right] $thin_rows $::env(FANOUT_BLOCKED) $::env(FANOUT_PERIOD)]
 
 # keep-outs and taps
 # Rows shorter than a channel are dropped, which leaves no row in the
