@@ -213,16 +213,26 @@ foreach side {west other} {
 # that edge at up to 52% cell area, and global routing kept 306 overflows
 # there after 10 rounds (run top-route-2); with the extra 30 um it routed
 # without overflow.
+# Both boxes start at the first legal site east of the column, past its
+# keep-out and the fan-out channel below. Global placement holds a fenced
+# cell inside the fence's bounding box, not inside its boxes: while the band's
+# box began at the die's west edge, that box took in the column, and global
+# placement left 717 fenced registers and 3,002 gates over the feature
+# buffers, which legalization then packed into the first 2 um east of the
+# column at 61% of their area (a scratch run of top-place-8b's placement;
+# this is where top-route-7 left its markers). With the fence starting at the
+# column no cell stood over the feature buffers.
 set first [[lindex $partitions 0 1] getBBox]
 set column [$core xMin]
 foreach entry $buffers {
   set column [expr {max($column, [[[lindex $entry 1] getBBox] xMax])}]
 }
+set fence_west [expr {$column + round(5.5 * $dbu)}]
 set fence [odb::dbRegion_create $block west]
 $fence setRegionType EXCLUSIVE
-odb::dbBox_create $fence [$die xMin] [$die yMin] [expr {[$first xMin] + round(30 * $dbu)}] \
+odb::dbBox_create $fence $fence_west [$die yMin] [expr {[$first xMin] + round(30 * $dbu)}] \
   [expr {round($band * $dbu)}]
-odb::dbBox_create $fence $column [expr {round($band * $dbu)}] [$first xMin] [$die yMax]
+odb::dbBox_create $fence $fence_west [expr {round($band * $dbu)}] [$first xMin] [$die yMax]
 set west [odb::dbGroup_create $fence west]
 set fenced_registers 0
 foreach inst [$block getInsts] {
@@ -236,7 +246,7 @@ foreach inst [$block getInsts] {
     $west addInst $inst
   }
 }
-puts $report [format "west fence x %.3f to %.3f, %d registers and %d gates" [um [$die xMin]] \
+puts $report [format "west fence x %.3f to %.3f, %d registers and %d gates" [um $fence_west] \
   [um [$first xMin]] $fenced_registers [expr {[llength [$west getInsts]] - $fenced_registers}]]
 
 # channels
@@ -266,6 +276,8 @@ odb::dbBlockage_create $block [expr {$column + round(2.5 * $dbu)}] [expr {round(
 # Past the hard blockage the cells that the pins pull east still stood at
 # 142 um2 in 200 um2 beside the first feature buffer's pins after the clock
 # tree, and the router left 758 markers in 3 x 13 um there (top-route-7).
+# With the fence above and these rows, legalized placement held 52 um2 there
+# (26%; 104 um2 with the fence alone; scratch runs on top-place-8b).
 # Over the next FANOUT_THIN um, FANOUT_BLOCKED rows of every FANOUT_PERIOD
 # are blocked, so that placement and every later legalization fill those
 # columns only partly and the pins' wires meet fewer cells before they turn.
