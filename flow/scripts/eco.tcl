@@ -121,6 +121,15 @@ foreach bterm [$block getBTerms] {
   puts "eco: [$bterm getName] buffered by $name"
 }
 global_connect
+
+# input chains taken the short way (flow/scripts/input_chains.tcl); their
+# nets' extracted wires still count until the stage's own extraction
+source flow/scripts/input_chains.tcl
+set straightened [dict create]
+foreach inst [straighten_input_chains 60] {
+  dict set straightened $inst 1
+}
+
 # Setup is repaired before hold, and hold keeps 5 ps: hold buffers on the
 # ingest's inputs are what setup at SS pays for (top, third layout).
 repair_design -slew_margin 10 -cap_margin 10
@@ -133,7 +142,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $straightened $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
