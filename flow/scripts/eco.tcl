@@ -132,7 +132,10 @@ foreach inst [straighten_input_chains 60] {
 
 # Setup is repaired before hold, and hold keeps 5 ps: hold buffers on the
 # ingest's inputs are what setup at SS pays for (top, third layout).
-repair_design -slew_margin 10 -cap_margin 10
+# Electrical repair works to the limits themselves: with 10% margins it
+# found 43 slews instead of 14 and put 30 buffers on long broadcast nets in
+# the band, whose new routes left 2,738 markers there (top-eco-4).
+repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5
 repair_timing -setup -setup_margin 0 -repair_tns 100
@@ -209,6 +212,22 @@ foreach entry $old_fillers {
   }
 }
 puts "eco: $restored of [llength $old_fillers] fillers and decaps put back"
+# Filler placement works on the rows as the last legalization read them, so
+# it took the sites of the fillers and decaps put back for empty and filled
+# them again: the final stage's placement check then failed on overlapping
+# fillers (top-eco-4). A legalization with every cell held reads the rows
+# afresh and moves nothing.
+set held_all {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held_all $inst
+  }
+}
+detailed_placement
+foreach inst $held_all {
+  $inst setPlacementStatus PLACED
+}
 set fillers {}
 foreach flavour $::env(VT_TAGS) {
   foreach cell {FILLER FILLERxp5} {
