@@ -234,3 +234,53 @@ rest on the SRAMs' typical-only timing views are estimates.
      - not reached
      - not reached
      - 180,529 die
+   * - top-place-8a
+     - 372a5d9, 14 threads, on cluster-route-5
+     - ``fie_engine``
+     - placement stage failed (DPL-0036 on 1,234 cells: a partial blockage is hard to legalization)
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not routed
+     - 180,529 die
+   * - top-place-8b
+     - 5a4c903, 14 threads, on cluster-route-5
+     - ``fie_engine``
+     - placement stage failed (DPL-0036 on 272 cells left over the feature buffers)
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not routed
+     - 180,529 die
+   * - top-route-8
+     - cc60a8f, 14 threads, on cluster-route-5; final stage with ECO=0
+     - ``fie_engine``
+     - final database and GDS without the ECO stage; signoff run: 23 passed, routing, drc and lvs failed on their pending rows only, slack, clocks, electrical and record open (runs/signoff-fie_engine.txt, runs/sixth-layout.rst)
+     - -59.4 (routed, extracted); -57.1 in sign-off
+     - -1,908.9
+     - -2.2 (FF); sign-off -7.7 (FF)
+     - 0
+     - 0 router markers after 7 passes; drc pass
+     - 180,529 die
+   * - top-eco-4
+     - 5a30003, 14 threads, on top-route-8
+     - ``fie_engine``
+     - ECO stage done, final stage failed its placement check (fillers over the decaps put back); not taken
+     - -47.1 (ECO, extracted)
+     - -59.1
+     - +4.7 (FF)
+     - 0
+     - 2,738 router markers after 20 passes
+     - 180,529 die
+   * - top-eco-5
+     - d86a0e2, 6 threads, on top-route-8
+     - ``fie_engine``
+     - ECO stage done, not taken; its database lost to a second start of the stage
+     - -50.6 (ECO, extracted)
+     - -69.4
+     - +4.8 (FF)
+     - 0
+     - 1,355 router markers after 20 passes
+     - 180,529 die

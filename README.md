@@ -2,7 +2,7 @@
 
 Bogan-FIE is the gradient-boosted forest inference engine of a tabular-inference card. One engine holds a model of up to 256 trees of depth 6 over 64 features of 8-bit bins, and scores batches of 64 samples at 32 node evaluations per cycle, a full batch every 3,584 cycles. It is written in SystemVerilog and implemented in ASAP7 at 1.0 GHz as two levels: the top `fie_engine` and the tree-cluster partition `fie_cluster`, which is hardened once and placed four times.
 
-**Status: not signed off.** RTL is frozen (Plan, section RTL freeze). `fie_cluster` is signed off: SIGNOFF PASS, 28 checks pass, rebuilt from a clean checkout with the same figures (run cluster-route-5, runs/signoff-fie_cluster.txt). `fie_engine` had its second full sign-off run on run top-route-5 (runs/signoff-fie_engine.txt, runs/fourth-layout.rst): 22 checks pass, among them IR drop (1.74%, 1.70%), port skew and crossings. Open: DRC (the grid's 2.0 um M7 straps break M7.W.2), slack (-27.5 ps setup at SS into the ingest's entry registers, -4.6 ps hold at FF), electrical (3 slews), clocks (one clock pin's slew), routing and LVS (4 router markers, 1 short, beside the feature buffers) and record. The grid now has legal 0.544 um M7 straps on a 5.4 um pitch. On run top-route-7, built on it, a partial run (`signoff run --only ir,drc,slack`, no sign-off) read IR drop 1.44% and 1.68% (pass) and no M7.W.2 marker, but detailed routing left 758 markers in a 3 x 13 um spot beside the first feature buffer, where DRC fails and setup misses by 83.4 ps at SS (runs/fifth-layout.rst); its ECO stage was stopped. `signoff/pending` lists each open item with its cause.
+**Status: not signed off.** RTL is frozen (Plan, section RTL freeze). `fie_cluster` is signed off: SIGNOFF PASS, 28 checks pass, rebuilt from a clean checkout with the same figures (run cluster-route-5, runs/signoff-fie_cluster.txt). `fie_engine` had its third full sign-off run on run top-route-8 (runs/signoff-fie_engine.txt, runs/sixth-layout.rst), without the ECO stage: 23 checks pass, among them IR drop, port crossings and the placement and design checks, and DRC, routing and LVS are clean (they fail only on pending rows that this record takes out). Open: slack (-57.1 ps setup at SS on 56 endpoints, from the ingest's read pointer into the second feature buffer's write data and from `in_data` through repair buffers left off the way to the entry registers; -7.7 ps hold at FF on 13 endpoints), electrical (14 slews over 320 ps on long nets in the band), clocks (clock slew at TT on 10 pins, port skew at 1 and 39 port registers) and record. The ECO stage that should close them (top-eco-5) reached -50.6 ps and +4.8 ps but left 1,355 router markers and was not taken. `signoff/pending` lists each open item with its cause.
 
 <img src="runs/fie_cluster_final.png" alt="routed fie_cluster" width="240">
 
@@ -12,16 +12,16 @@ Bogan-FIE is the gradient-boosted forest inference engine of a tabular-inference
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | `fie_cluster` signed off: setup +204.7 ps (SS), hold +13.6 ps (FF); `fie_engine`: setup -27.5 ps (SS, 87 endpoints, `in_data` into the entry registers), hold -4.6 ps (FF, 6 endpoints) in sign-off | cluster-route-5 sign-off; top-route-5 sign-off |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | `fie_cluster` signed off: setup +204.7 ps (SS), hold +13.6 ps (FF); `fie_engine`: setup -57.1 ps (SS, 56 endpoints), hold -7.7 ps (FF, 13 endpoints) in sign-off | cluster-route-5 sign-off; top-route-8 sign-off |
 | throughput | full batch every 3,584 cycles | 3,584 cycles (`bench_batch_cycles`, RTL) | sign-off bench |
 | cluster size | about 21,000 cells, 12 macros | 13,722 cells synthesized, 18,543 placed and routed (without taps and fill), 12 macros | cluster-route-5 |
-| top size | about 17,000 cells, 5 macros | 15,274 cells synthesized, 25,687 routed (without taps, fill and macros), 5 macros | top-route-5 |
+| top size | about 17,000 cells, 5 macros | 15,274 cells synthesized, 29,215 routed (without taps, fill and macros), 5 macros | top-route-8 |
 | partition outline | 1.3:1, 54% starting utilization | 148.6 x 192.2 um (1.29:1), 54.1% as sized, 56% routed | cluster-route-5 |
-| top outline | strip about 3:1, channels at most 12 um | 765 x 236 um (3.24:1), 11.95 um channels | own check, top-route-5 |
-| SLVT share | at most 32% of cells | 0.33% in the routed top, 0.00% in the routed partition, 0.09% over the chip | own check, top-route-5 |
-| broadcast and leaf-return latency | at most 4 cycles, equal in all four placements | 4 and 4 edges in all four placements, flat routed netlist simulation, all 64 scores right | own check, top-route-5 |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.81% (VDD), 0.56% (VSS); top 1.74% (VDD), 1.70% (VSS) with bumps on a 40 um grid, on M7 straps that break M7.W.2 (estimates: the memories' power is typical only) | cluster-route-5 and top-route-5 sign-off |
-| flat timing with parasitics | closed across both levels | not closed: -32.9 ps setup (func, SS), -4.6 ps hold (FF) | own check, top-route-5 |
+| top outline | strip about 3:1, channels at most 12 um | 765 x 236 um (3.24:1), 11.95 um channels | own check, top-route-8 |
+| SLVT share | at most 32% of cells | 0.73% in the routed top, 0.00% in the routed partition, 0.21% over the chip | own check, top-route-8 |
+| broadcast and leaf-return latency | at most 4 cycles, equal in all four placements | 4 and 4 edges in all four placements, flat routed netlist simulation, all 64 scores right | own check, top-route-8 |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.81% (VDD), 0.56% (VSS); top 1.44% (VDD), 1.68% (VSS) with bumps on a 40 um grid, on legal 0.544 um M7 straps (estimates: the memories' power is typical only) | cluster-route-5 and top-route-8 sign-off |
+| flat timing with parasitics | closed across both levels | not closed: -57.1 ps setup (func, SS), -2.2 ps hold (func, FF); shift closed | own check, top-route-8 |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 
@@ -55,7 +55,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 
     make all
 
-The top (`FINISH_REPAIR = 0`) has an ECO stage between routing and the final stage (`make eco`): it repairs slew, capacitance, setup and hold on the extracted wires and buffers output ports that also feed logic, holding every unchanged cell in place and routing again only the touched nets, and the top's final stage reads its database. Its first run left 720 router markers (run top-eco-1); on top-route-5 it ended with 0 markers, +5.4 ps setup at SS and +3.6 ps hold at FF (run top-eco-2, not signed off). `make gds ECO=0` leaves it out, as runs top-route-4 and top-route-5 were built for their sign-off runs. The partition repairs in its final stage instead.
+The top (`FINISH_REPAIR = 0`) has an ECO stage between routing and the final stage (`make eco`): it repairs slew, capacitance, setup and hold on the extracted wires and buffers output ports that also feed logic, holding every unchanged cell in place and routing again only the touched nets, and the top's final stage reads its database. Its first run left 720 router markers (run top-eco-1); on top-route-5 it ended with 0 markers, +5.4 ps setup at SS and +3.6 ps hold at FF (run top-eco-2, not signed off). It also puts the buffers of an input port's chain that runs far off the way from pin to loads back on that way (flow/scripts/input_chains.tcl). On top-route-8 it left 1,355 router markers (run top-eco-5), so it was not taken. `make gds ECO=0` leaves it out, as runs top-route-4, top-route-5 and top-route-8 were built for their sign-off runs. The partition repairs in its final stage instead.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on `fie_cluster` and then on `fie_engine` (both modes), and then the project's own checks on the signed-off netlists and parasitics: flat timing across both levels at SS and FF, the flat-netlist latency simulation in all four placements, the scan shift through all 21 chains, the four-state reset simulation, the SLVT share, and the outline, channels and clock figures. Only SIGNOFF PASS from the `signoff` command is sign-off; the own checks cover what it leaves out.
 
