@@ -26,7 +26,7 @@ $(BUILD_DIR)/5_cts.odb: $(STAMPS_DIR)/cts
 
 # global route with repair, fill, detailed route
 ROUTE_TCL := $(if $(filter file,$(origin ROUTE_TCL)),$(ROUTE_TCL),flow/scripts/route.tcl)
-ROUTE_SCRIPTS := $(ROUTE_TCL) flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE) $(FLAT_MEAN)
+ROUTE_SCRIPTS := $(ROUTE_TCL) $(if $(filter flow/scripts/route_top.tcl,$(ROUTE_TCL)),flow/scripts/detours.tcl) flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE) $(FLAT_MEAN)
 
 $(STAMPS_DIR)/route: $(BUILD_DIR)/5_cts.odb FORCE
 	$(call update_stamp,$< $(BLOCK_VIEWS) $(ROUTE_SCRIPTS) $(STAGE_COMMON),$(PLATFORM_VARS) $(LEVEL_VARS))

@@ -460,6 +460,146 @@ global_connect
 legalize
 puts "cts: $moved_leaves leaf buffers moved to their registers, $repeaters repeaters on long clock connections"
 
+# registers on tree nets
+# The tree builder can hang a register on a net of the tree's upper levels,
+# beside the leaf stages' buffers: u_ingest.arrival_valid_reg hung on
+# clknet_4_0__leaf_clk_regs and was clocked 74.7 ps before the registers'
+# mean at SS, over the port skew limit of 50 ps (top-route-8's sign-off).
+# Such a register moves to the nearest leaf net within 60 um behind the same
+# clock gate (or none), a leaf being a net that drives registers and no tree
+# buffer other than the repeaters above.
+proc tree_root {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return port
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return none
+    }
+    if {![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      return [[$driver getInst] getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+proc is_register {iterm} {
+  return [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]
+}
+set tree_leaves {}
+set upper {}
+foreach net [clock_driver_nets] {
+  set registers 0
+  set buffers 0
+  foreach iterm [clock_sink_pins $net] {
+    if {[is_register $iterm]} {
+      incr registers
+    } elseif {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]
+              && ![regexp {^clkrep_} [[$iterm getInst] getName]]} {
+      incr buffers
+    }
+  }
+  if {$registers && !$buffers} {
+    lassign [[$net getFirstOutput] getAvgXY] ok x y
+    lappend tree_leaves [list $net [tree_root $net] $x $y]
+  } elseif {$registers && $buffers} {
+    lappend upper $net
+  }
+}
+set rehung 0
+foreach net $upper {
+  set root [tree_root $net]
+  foreach iterm [clock_sink_pins $net] {
+    if {![is_register $iterm]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    set best ""
+    foreach leaf $tree_leaves {
+      lassign $leaf lnet lroot lx ly
+      set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+      if {$lroot eq $root && $distance <= 60 * $dbu && ($best eq "" || $distance < $best_distance)} {
+        set best $lnet
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} {
+      $iterm disconnect
+      $iterm connect $best
+      incr rehung
+      puts [format "cts: %s moved from %s to leaf %s, %.1f um away" [[$iterm getInst] getName] \
+        [$net getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    }
+  }
+}
+puts "cts: $rehung registers moved from the tree's upper nets to a leaf"
+
+# wide leaves
+# A leaf buffer in the band can drive registers spread along it:
+# clkbuf_leaf_32_u_s1_3.feat_clk at x = 537 um drove nine registers from
+# x = 472 to 605 um and a repeater, with 35 fF of wire, and the farthest
+# clock pins had 118.9 ps of slew at TT where the limit is 60 ps (10 pins
+# over, top-route-8's sign-off). A leaf whose farthest sink stands over
+# 40 um from its buffer is split at its sinks' middle x: its buffer takes
+# the western half and a copy of it the eastern half, each placed at its
+# half's middle. The tree's balancing below then counts both.
+set split_leaves 0
+foreach net [clock_driver_nets] {
+  set sinks [clock_sink_pins $net]
+  set registers 0
+  foreach iterm $sinks {
+    incr registers [is_register $iterm]
+  }
+  if {$registers < 2} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  lassign [$driver getAvgXY] ok bx by
+  set far 0
+  set points {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] ok x y
+    set far [expr {max($far, abs($x - $bx) + abs($y - $by))}]
+    lappend points [list $iterm $x $y]
+  }
+  if {$far <= 40 * $dbu} {
+    continue
+  }
+  set points [lsort -real -index 1 $points]
+  set half [expr {[llength $points] / 2}]
+  set west [lrange $points 0 [expr {$half - 1}]]
+  set east [lrange $points $half end]
+  set buffer [$driver getInst]
+  set name clksplit_$split_leaves
+  set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+  set wire [odb::dbNet_create $block ${name}_net]
+  $wire setSigType CLOCK
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm Y] connect $wire
+  $copy setSourceType TIMING
+  foreach point $east {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $wire
+  }
+  foreach {inst group} [list $buffer $west $copy $east] {
+    set sx 0.0
+    set sy 0.0
+    foreach point $group {
+      set sx [expr {$sx + [lindex $point 1]}]
+      set sy [expr {$sy + [lindex $point 2]}]
+    }
+    $inst setLocation [expr {int($sx / [llength $group])}] [expr {int($sy / [llength $group])}]
+    $inst setPlacementStatus PLACED
+  }
+  incr split_leaves
+  puts [format "cts: leaf %s split, farthest sink %.1f um from its buffer, %d and %d sinks" \
+    [$net getName] [expr {$far / double($dbu)}] [llength $west] [llength $east]]
+}
+global_connect
+legalize
+puts "cts: $split_leaves wide leaves split"
+
 # gated branches
 # The tree builder hangs each clock gate on the tree like a register, and the
 # registers behind a gate with a wide subtree came about 125 ps after the

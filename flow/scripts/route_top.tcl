@@ -20,11 +20,24 @@ set_dont_use $::env(DONT_USE_PLACE)
 # Buffers that repair puts at the ingest's pins stand behind the feature
 # buffers' column, more than the default reach from the nearest row.
 proc legalize {} {
+  straighten_buffers 20
   if {[catch {detailed_placement} message]} {
     puts "legalize: $message, again with a reach of 100 um"
     detailed_placement -max_displacement {100 100}
   }
+  report_detours 20 "after legalization"
 }
+
+# buffer detours
+# Buffers left far outside the box of the pins they join (flow/scripts/
+# detours.tcl) are brought back before global routing and after each
+# repair: top-route-8's worst setup paths ran through such buffers.
+# On top-route-8's clock-tree database 289 buffers stood over 20 um outside
+# their box, worst 118.1 um; after one round and legalization, 6 stood
+# 20 to 24.8 um outside and none over 50 um (scratch run).
+source flow/scripts/detours.tcl
+report_detours 20 "after the tree"
+legalize
 
 # global route
 # With the west fence reaching 30 um under u_cluster0, global routing of the
@@ -61,7 +74,7 @@ global_route -start_incremental
 legalize
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 15
 global_route -start_incremental
 legalize
@@ -78,17 +91,32 @@ estimate_parasitics -global_routing
 tee -quiet -file $reports/route_global_timing.rpt \
   "report_checks -path_delay max -group_path_count 5 -format end -scenes slow"
 if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
   global_route -start_incremental
   legalize
   global_route -end_incremental
   global_connect
   estimate_parasitics -global_routing
 }
+
+# slew after timing repair
+# Setup repair takes buffers out of long nets when that gains slack, and
+# those nets then broke the slew limit: on top-route-8 setup repair at global
+# route removed 26 buffers, and the routed top had 14 slews over 320 ps at
+# SS, worst 612.3 ps at bcast_feat[291]_reg/D on a BUFx3 driving 264 um of
+# the band. Setup repair now keeps the buffers, and slew and capacitance are
+# repaired once more, with the same margin, after the last timing repair.
+repair_design -slew_margin 30 -cap_margin 30
+global_route -start_incremental
+legalize
+global_route -end_incremental
+global_connect
+estimate_parasitics -global_routing
 tee -quiet -append -file $reports/route_global_timing.rpt \
   "report_checks -path_delay max -group_path_count 5 -format end -scenes slow"
 tee -quiet -append -file $reports/route_global_timing.rpt \
   "report_checks -path_delay min -group_path_count 5 -format end -scenes fast"
+tee -quiet -file $reports/route_global_electrical.rpt "report_check_types -max_slew -max_capacitance -violators"
 set_case_analysis 0 [get_ports scan_en]
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
