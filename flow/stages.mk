@@ -15,7 +15,7 @@ CTS_TCL := $(if $(filter file,$(origin CTS_TCL)),$(CTS_TCL),flow/scripts/cts.tcl
 # A level with partitions counts their registers into the mean clock arrival
 # that its port budgets count from.
 FLAT_MEAN := $(if $(BLOCKS),flow/scripts/flat_mean.tcl)
-CTS_SCRIPTS := $(CTS_TCL) flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE) $(FLAT_MEAN)
+CTS_SCRIPTS := $(CTS_TCL) $(if $(filter flow/scripts/cts_top.tcl,$(CTS_TCL)),flow/scripts/port_skew.tcl) flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE) $(FLAT_MEAN)
 BLOCK_CLOCKS := $(foreach b,$(BLOCKS),build/$(b)/reports/final_clock.rpt)
 
 $(STAMPS_DIR)/cts: $(BUILD_DIR)/4_place.odb $(BLOCK_LIBS) FORCE
@@ -39,11 +39,14 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS_DIR)/route
 # an ECO stage between routing and the final stage, and its final stage
 # reads the ECO's database. Its first run left 720 router markers
 # (top-eco-1); on top-route-5 it ended with 0 markers, +5.4 ps setup at SS
-# and +3.6 ps hold at FF (top-eco-2). make gds ECO=0 leaves it out.
+# and +3.6 ps hold at FF (top-eco-2). On top-route-8 its incremental
+# detailed routing stopped at 1,355 markers (top-eco-5), and the routing and
+# final stages now repair what it did (buffer detours, slew margins, port
+# skew, threshold swaps), so it runs only when asked for: make gds ECO=1.
 # A level's own setting only, never one exported from the level above.
 FINISH_REPAIR := $(if $(filter file,$(origin FINISH_REPAIR)),$(FINISH_REPAIR),1)
 export FINISH_REPAIR
-ECO_LEVEL := $(if $(filter 0,$(ECO)),,$(filter 0,$(FINISH_REPAIR)))
+ECO_LEVEL := $(if $(filter 1,$(ECO)),$(filter 0,$(FINISH_REPAIR)))
 ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/input_chains.tcl flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE) $(FLAT_MEAN)
 .PHONY: eco
 eco: $(BUILD_DIR)/5_eco.odb
@@ -61,7 +64,7 @@ FINISH_INPUT := $(if $(ECO_LEVEL),5_eco,5_route)
 FINISH_BASE := $(if $(ECO_LEVEL),flow/scripts/finish_eco.tcl,flow/scripts/finish.tcl)
 export FINISH_BASE
 FINISH_TCL := $(if $(BLOCKS),flow/scripts/finish_top.tcl,$(FINISH_BASE))
-FINISH_SCRIPTS := $(FINISH_TCL) $(if $(BLOCKS),$(FINISH_BASE)) $(if $(ECO_LEVEL),flow/scripts/finish.tcl) \
+FINISH_SCRIPTS := $(FINISH_TCL) $(if $(BLOCKS),$(FINISH_BASE) flow/scripts/vt_swap.tcl) $(if $(ECO_LEVEL),flow/scripts/finish.tcl) \
   flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE) $(FLAT_MEAN)
 
 $(STAMPS_DIR)/finish: $(BUILD_DIR)/$(FINISH_INPUT).odb FORCE

@@ -542,15 +542,20 @@ puts "cts: $rehung registers moved from the tree's upper nets to a leaf"
 # over, top-route-8's sign-off). A leaf whose farthest sink stands over
 # 40 um from its buffer is split at its sinks' middle x: its buffer takes
 # the western half and a copy of it the eastern half, each placed at its
-# half's middle. The tree's balancing below then counts both.
+# half's middle. The tree's balancing below then counts both. The halves
+# are looked at again, up to four passes: on top-route-9 one pass left
+# clksplit_3 at x = 477 um with registers at x = 447 and 535 um, and 107 ps
+# of clock slew at TT at the farther one.
 set split_leaves 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+set split_before $split_leaves
 foreach net [clock_driver_nets] {
   set sinks [clock_sink_pins $net]
   set registers 0
   foreach iterm $sinks {
     incr registers [is_register $iterm]
   }
-  if {$registers < 2} {
+  if {$registers < 1 || [llength $sinks] < 2} {
     continue
   }
   set driver [$net getFirstOutput]
@@ -595,6 +600,10 @@ foreach net [clock_driver_nets] {
   incr split_leaves
   puts [format "cts: leaf %s split, farthest sink %.1f um from its buffer, %d and %d sinks" \
     [$net getName] [expr {$far / double($dbu)}] [llength $west] [llength $east]]
+}
+if {$split_leaves == $split_before} {
+  break
+}
 }
 global_connect
 legalize
@@ -1074,6 +1083,22 @@ dict for {inst pins} $memory_clocks {
 source flow/scripts/flat_mean.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# port registers' clock skew (flow/scripts/port_skew.tcl)
+# Sign-off holds port registers within 50 ps of the registers' mean clock
+# arrival. On top-route-9 the score registers came up to 54.0 ps after it at
+# FF, where this stage's estimates had the east end's leaves about 24 ps
+# after it: the routed east trunk came about 30 ps later at FF than
+# estimated. Port registers more than 20 ps off the mean at some corner on
+# this stage's estimates move to the clock net within 30 um whose registers'
+# mean arrival brings them nearest it. (Run on global routes, the moves
+# stopped the electrical repair after them with EST-0104, even after a new
+# global route: top-route-10 and top-route-11.) On top-route-8's extracted
+# database the pass moved 41 port registers, score_value[16]_reg from
+# 54.1 ps after the mean at FF to about 13 ps (scratch run).
+source flow/scripts/port_skew.tcl
+fix_port_skew 20 30
 estimate_parasitics -placement
 
 # timing repair

@@ -59,17 +59,35 @@ source flow/scripts/flat_mean.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
+# hold margin at the input ports (flow only)
+# Hold from the in_ ports reads about 20 ps worse extracted than on global
+# routes: top-route-9 had +7.7 ps at FF on global routes after repair, and
+# its sign-off -13.1 ps at FF and -9.6 ps at SS on in_tag[5] into
+# u_ingest.entry_tag[5]_reg, whose clock came about 30 ps after the mean
+# that the port budgets count from. For the repairs on global routes the
+# in_ ports get a second minimum input delay of -22 ps against the same
+# reference pin (chosen again before anything moves, so the SDC's own), so
+# that hold repair leaves them 22 ps more. OpenSTA keeps both delays and
+# cannot take one back, so the routing stage's own hold figures below
+# include this margin on the in_ paths; the final stage and sign-off read
+# the SDC as written.
+set input_ports [get_ports {in_valid in_data* in_kind in_tag* in_last}]
+set_input_delay {*}[at_mean_arrival clk] -min -22 -add_delay $input_ports
+puts "route: a minimum input delay of -22 ps added at [llength $input_ports] in_ ports for repair"
+
 # repair on global routes
 # scan_en is released for repair, as after the tree. Hold gets 15 ps here,
 # because extraction reads hold a few ps below its global-route figure.
-# Slew and capacitance keep a margin of 30%: extraction read up to 351 ps on
+# Slew and capacitance keep a margin of 45%: extraction read up to 351 ps on
 # nets that global routes had within the 320 ps limit (partition, second
-# layout), and 110 nets of the routed top still broke the limit after a
-# margin of 15% (top-route-3); repair after detailed routing costs another
+# layout), 110 nets of the routed top still broke the limit after a margin
+# of 15% (top-route-3), and 11 after one of 30% (top-route-9, worst 375.6 ps
+# at SS; the extracted wires there carry about 20% more capacitance than the
+# global routes' estimate); repair after detailed routing costs another
 # route.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
-repair_design -slew_margin 30 -cap_margin 30
+repair_design -slew_margin 45 -cap_margin 45
 global_route -start_incremental
 legalize
 global_route -end_incremental
@@ -106,7 +124,7 @@ if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
 # SS, worst 612.3 ps at bcast_feat[291]_reg/D on a BUFx3 driving 264 um of
 # the band. Setup repair now keeps the buffers, and slew and capacitance are
 # repaired once more, with the same margin, after the last timing repair.
-repair_design -slew_margin 30 -cap_margin 30
+repair_design -slew_margin 45 -cap_margin 45
 global_route -start_incremental
 legalize
 global_route -end_incremental

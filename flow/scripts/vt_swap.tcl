@@ -1,0 +1,110 @@
+# setup repair by threshold voltage on extracted wires (top only)
+# Global routes read the top's signal wires lighter than the extraction
+# does: on top-route-9 the route stage's repair left 0.0 ps of setup at SS
+# on global routes, and the extracted routes read -56.6 ps on
+# u_ingest.read_pointer_reg into u_feature_buffer.u_bank1_low's write data
+# (wire capacitance about 20% higher extracted: 13.7 fF against 11.0 fF on
+# net11173, 25.9 against 21.1 on net15414; scratch comparison on its final
+# database). A cell of the ASAP7 library has the same outline and pins in
+# each of its threshold flavours (L, R, SL), so a swap needs neither
+# placement nor routing. vt_swap_setup swaps the cells of every path that
+# misses `target_ps` of setup at the slow corner to their SL flavour, a
+# round at a time, and takes back any swap that leaves a hold check at the
+# fast corner below `hold_floor_ps` that was above it before. Returns the
+# number of cells swapped.
+
+namespace eval ::vt_swap {}
+
+proc ::vt_swap::flavour_of {master_name} {
+  if {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master_name -> base flavour]} {
+    return [list $base $flavour]
+  }
+  return {}
+}
+
+proc ::vt_swap::hold_wns {} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+}
+
+proc ::vt_swap::setup_wns {} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+}
+
+proc vt_swap_setup {target_ps hold_floor_ps {rounds 8}} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swapped {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set wns [::vt_swap::setup_wns]
+    if {$wns >= $target_ps} {
+      break
+    }
+    set hold_before [::vt_swap::hold_wns]
+    set candidates {}
+    set slack_max [sta::time_ui_sta $target_ps]
+    foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 500 \
+        -endpoint_path_count 1 -slack_max $slack_max] {
+      foreach pin [[$end path] pins] {
+        if {[$pin is_top_level_port] || ![$pin is_driver]} {
+          continue
+        }
+        set name [get_name [$pin instance]]
+        if {[regexp {^(clk|delaybuf|clkdly|clkrep|clksplit)} $name]} {
+          continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        set parts [::vt_swap::flavour_of [[$inst getMaster] getName]]
+        if {![llength $parts] || [lindex $parts 1] eq "SL"} {
+          continue
+        }
+        set master [$db findMaster [lindex $parts 0]SL]
+        if {$master eq "NULL"} {
+          continue
+        }
+        dict set candidates $name [list $inst [$inst getMaster] $master]
+      }
+    }
+    if {![dict size $candidates]} {
+      puts "vt swap: round $round, no cell left to swap"
+      break
+    }
+    dict for {name entry} $candidates {
+      lassign $entry inst old new
+      $inst swapMaster $new
+    }
+    # take back swaps on hold paths that fall below the floor
+    set hold_after [::vt_swap::hold_wns]
+    set taken_back 0
+    if {$hold_after < $hold_floor_ps && $hold_after < $hold_before} {
+      foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 500 \
+          -endpoint_path_count 1 -slack_max [sta::time_ui_sta $hold_floor_ps]] {
+        foreach pin [[$end path] pins] {
+          if {[$pin is_top_level_port]} {
+            continue
+          }
+          set name [get_name [$pin instance]]
+          if {[dict exists $candidates $name]} {
+            lassign [dict get $candidates $name] inst old new
+            if {[[$inst getMaster] getName] ne [$old getName]} {
+              $inst swapMaster $old
+              incr taken_back
+            }
+          }
+        }
+      }
+    }
+    dict for {name entry} $candidates {
+      lassign $entry inst old new
+      if {[[$inst getMaster] getName] eq [$new getName]} {
+        dict set swapped $name 1
+      }
+    }
+    puts [format "vt swap: round %d, %d cells to SL, %d taken back for hold; setup wns %.1f ps at SS, hold wns %.1f ps at FF" \
+      $round [dict size $candidates] $taken_back [::vt_swap::setup_wns] [::vt_swap::hold_wns]]
+  }
+  puts "vt swap: [dict size $swapped] cells swapped to SL"
+  return [dict size $swapped]
+}

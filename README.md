@@ -55,7 +55,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 
     make all
 
-The top (`FINISH_REPAIR = 0`) has an ECO stage between routing and the final stage (`make eco`): it repairs slew, capacitance, setup and hold on the extracted wires and buffers output ports that also feed logic, holding every unchanged cell in place and routing again only the touched nets, and the top's final stage reads its database. Its first run left 720 router markers (run top-eco-1); on top-route-5 it ended with 0 markers, +5.4 ps setup at SS and +3.6 ps hold at FF (run top-eco-2, not signed off). It also puts the buffers of an input port's chain that runs far off the way from pin to loads back on that way (flow/scripts/input_chains.tcl). On top-route-8 it left 1,355 router markers (run top-eco-5), so it was not taken. `make gds ECO=0` leaves it out, as runs top-route-4, top-route-5 and top-route-8 were built for their sign-off runs. The partition repairs in its final stage instead.
+The top (`FINISH_REPAIR = 0`) repairs on global routes only, and its final stage then swaps the cells of paths that still miss setup on the extracted wires to their SL flavour, which changes neither placement nor routing (flow/scripts/vt_swap.tcl). Before that the routing stage brings back buffers left far outside the box of their pins (flow/scripts/detours.tcl), moves port registers more than 40 ps off the registers' mean clock arrival to a nearer clock net (flow/scripts/port_skew.tcl), and repairs hold at the `in_` ports with 22 ps more than the constraints ask. An ECO stage between routing and the final stage (`make gds ECO=1`) repairs slew, capacitance, setup and hold on the extracted wires and routes the touched nets again; it is off by default, since on top-route-8 its incremental detailed routing stopped at 1,355 router markers (run top-eco-5), and on top-route-5 it had ended with 0 markers (run top-eco-2, not signed off). The partition repairs in its final stage instead.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on `fie_cluster` and then on `fie_engine` (both modes), and then the project's own checks on the signed-off netlists and parasitics: flat timing across both levels at SS and FF, the flat-netlist latency simulation in all four placements, the scan shift through all 21 chains, the four-state reset simulation, the SLVT share, and the outline, channels and clock figures. Only SIGNOFF PASS from the `signoff` command is sign-off; the own checks cover what it leaves out.
 
