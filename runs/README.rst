@@ -284,3 +284,43 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0
      - 1,355 router markers after 20 passes
      - 180,529 die
+   * - top-route-9
+     - 010a246, 14 threads, on cluster-route-5, from the clock tree; final stage with ECO=0
+     - ``fie_engine``
+     - final database and GDS; partial sign-off (clocks, slack, electrical): all three open (runs/seventh-layout.rst)
+     - 0.0 (global routes); -56.6 (routed, extracted and in sign-off)
+     - -1,221.4
+     - +7.7 (FF, global routes); -9.6 (FF, extracted); sign-off -13.1 (FF)
+     - 0
+     - 0 router markers
+     - 180,529 die
+   * - top-route-10
+     - working tree after 010a246, 7 threads, from the clock tree
+     - ``fie_engine``
+     - routing stage failed: EST-0104 after the port-skew pass on global routes
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - 180,529 die
+   * - top-route-11
+     - working tree after 010a246, 14 threads, from the clock tree (two starts)
+     - ``fie_engine``
+     - routing stage failed both times: EST-0104 in the electrical repair after the port-skew pass
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - 180,529 die
+   * - top-route-12
+     - d2c3122, 14 threads, on cluster-route-5, from the clock tree
+     - ``fie_engine``
+     - final database and GDS; signoff run: 26 passed, electrical failed on its pending row only, slack (hold at FF), clocks and record open (runs/signoff-fie_engine.txt, runs/seventh-layout.rst)
+     - -18.3 (routed, extracted); +4.3 after the final stage's threshold swaps; +9.1 in sign-off
+     - -226.7 before the swaps; 0 after
+     - -11.8 (FF, final stage and sign-off, 14 endpoints)
+     - 0
+     - 0 router markers after 7 passes; drc pass
+     - 180,529 die

@@ -2,7 +2,7 @@
 
 Bogan-FIE is the gradient-boosted forest inference engine of a tabular-inference card. One engine holds a model of up to 256 trees of depth 6 over 64 features of 8-bit bins, and scores batches of 64 samples at 32 node evaluations per cycle, a full batch every 3,584 cycles. It is written in SystemVerilog and implemented in ASAP7 at 1.0 GHz as two levels: the top `fie_engine` and the tree-cluster partition `fie_cluster`, which is hardened once and placed four times.
 
-**Status: not signed off.** RTL is frozen (Plan, section RTL freeze). `fie_cluster` is signed off: SIGNOFF PASS, 28 checks pass, rebuilt from a clean checkout with the same figures (run cluster-route-5, runs/signoff-fie_cluster.txt). `fie_engine` had its third full sign-off run on run top-route-8 (runs/signoff-fie_engine.txt, runs/sixth-layout.rst), without the ECO stage: 23 checks pass, among them IR drop, port crossings and the placement and design checks, and DRC, routing and LVS are clean (they fail only on pending rows that this record takes out). Open: slack (-57.1 ps setup at SS on 56 endpoints, from the ingest's read pointer into the second feature buffer's write data and from `in_data` through repair buffers left off the way to the entry registers; -7.7 ps hold at FF on 13 endpoints), electrical (14 slews over 320 ps on long nets in the band), clocks (clock slew at TT on 10 pins, port skew at 1 and 39 port registers) and record. The ECO stage that should close them (top-eco-5) reached -50.6 ps and +4.8 ps but left 1,355 router markers and was not taken. `signoff/pending` lists each open item with its cause.
+**Status: not signed off.** RTL is frozen (Plan, section RTL freeze). `fie_cluster` is signed off: SIGNOFF PASS, 28 checks pass, rebuilt from a clean checkout with the same figures (run cluster-route-5, runs/signoff-fie_cluster.txt). `fie_engine` had its fourth full sign-off run on run top-route-12 (runs/signoff-fie_engine.txt, runs/seventh-layout.rst). Routing, DRC, LVS, electrical, IR drop and setup at every corner pass. Setup passes because the final stage swaps 686 cells to their SL flavour. Open: hold at FF (-11.8 ps on 14 endpoints: scan-in paths between registers clocked about 60 ps apart, and the accumulator memory's read address), clocks (clock slew at TT of 62.3 ps on 1 pin, port skew of 51.8 ps at FF on 1 port register) and record. `signoff/pending` lists each open item with its cause.
 
 <img src="runs/fie_cluster_final.png" alt="routed fie_cluster" width="240">
 
@@ -12,16 +12,16 @@ Bogan-FIE is the gradient-boosted forest inference engine of a tabular-inference
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | `fie_cluster` signed off: setup +204.7 ps (SS), hold +13.6 ps (FF); `fie_engine`: setup -57.1 ps (SS, 56 endpoints), hold -7.7 ps (FF, 13 endpoints) in sign-off | cluster-route-5 sign-off; top-route-8 sign-off |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | `fie_cluster` signed off: setup +204.7 ps (SS), hold +13.6 ps (FF); `fie_engine`: setup +9.1 ps (SS), hold -11.8 ps (FF, 14 endpoints) in sign-off | cluster-route-5 sign-off; top-route-12 sign-off |
 | throughput | full batch every 3,584 cycles | 3,584 cycles (`bench_batch_cycles`, RTL) | sign-off bench |
 | cluster size | about 21,000 cells, 12 macros | 13,722 cells synthesized, 18,543 placed and routed (without taps and fill), 12 macros | cluster-route-5 |
-| top size | about 17,000 cells, 5 macros | 15,274 cells synthesized, 29,215 routed (without taps, fill and macros), 5 macros | top-route-8 |
+| top size | about 17,000 cells, 5 macros | 15,274 cells synthesized, 29,414 routed (without taps, fill and macros), 5 macros | top-route-12 |
 | partition outline | 1.3:1, 54% starting utilization | 148.6 x 192.2 um (1.29:1), 54.1% as sized, 56% routed | cluster-route-5 |
-| top outline | strip about 3:1, channels at most 12 um | 765 x 236 um (3.24:1), 11.95 um channels | own check, top-route-8 |
-| SLVT share | at most 32% of cells | 0.73% in the routed top, 0.00% in the routed partition, 0.21% over the chip | own check, top-route-8 |
-| broadcast and leaf-return latency | at most 4 cycles, equal in all four placements | 4 and 4 edges in all four placements, flat routed netlist simulation, all 64 scores right | own check, top-route-8 |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.81% (VDD), 0.56% (VSS); top 1.44% (VDD), 1.68% (VSS) with bumps on a 40 um grid, on legal 0.544 um M7 straps (estimates: the memories' power is typical only) | cluster-route-5 and top-route-8 sign-off |
-| flat timing with parasitics | closed across both levels | not closed: -57.1 ps setup (func, SS), -2.2 ps hold (func, FF); shift closed | own check, top-route-8 |
+| top outline | strip about 3:1, channels at most 12 um | 765 x 236 um (3.24:1), 11.95 um channels | own check, top-route-12 |
+| SLVT share | at most 32% of cells | 3.46% in the routed top (686 cells swapped to SL by the final stage), 0.00% in the routed partition, 0.98% over the chip | own check, top-route-12 |
+| broadcast and leaf-return latency | at most 4 cycles, equal in all four placements | 4 and 4 edges in all four placements, flat routed netlist simulation, all 64 scores right | own check, top-route-12 |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.81% (VDD), 0.56% (VSS); top 1.69% on the worse rail with bumps on a 40 um grid, on legal 0.544 um M7 straps (estimates: the memories' power is typical only) | cluster-route-5 and top-route-12 sign-off |
+| flat timing with parasitics | closed across both levels | not closed: setup closes (+5.3 ps, func, SS), hold does not (-11.8 ps func and -10.0 ps shift, FF) | own check, top-route-12 |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 
