@@ -210,3 +210,26 @@ Still open after this pass
   register, each a few ps over.
 * The run's figures go into runs/signoff.csv (``--record``) once the top
   signs off.
+
+Hold ECO on top-route-12 (scratch, not taken)
+---------------------------------------------
+
+A copy of the ECO stage that repairs hold only (hold margin 5 ps, no slew,
+setup or input-chain repair), on a copy of top-route-12's routed database
+and extraction, 14 threads:
+
+* hold repair found 41 endpoints under 5 ps at FF (worst -11.8 ps at
+  ``u_accumulator.tag_sample_q[2]_reg/SI``), and put in 12 hold buffers,
+  which closed them on the extraction (+5.0 ps);
+* the incremental detailed route stopped on an untouched pin::
+
+      [ERROR DRT-1231] Pin bcast_feat\[902\]_reg/SE does not have access point
+
+  and ran again with 5 nets' wires taken off. Markers after each pass:
+  ``412 282 274``, then hardly falling in the third pass. The run was
+  stopped there, 28 minutes in, to leave time for the record.
+
+Even 12 buffers leave the incremental router stuck on this top, as the
+larger ECO runs top-eco-4 and top-eco-5 were. What is left to try is
+taking off every signal wire and routing again from the global routes, or
+repair that sees the extracted clock arrivals before detailed routing.
