@@ -5,7 +5,11 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs="${SIGNOFF_JOBS:-8}"
-threads="${NUM_THREADS:-8}"
+# Thread counts are pinned per level, as the recorded runs used them
+# (cluster-route-5 on 12, the top's runs on 14), so that a rebuild repeats
+# them: the router's result may depend on the count.
+cluster_threads="${CLUSTER_THREADS:-12}"
+engine_threads="${ENGINE_THREADS:-14}"
 results=build/signoff/results.txt
 mkdir -p build/signoff
 : > "$results"
@@ -24,8 +28,8 @@ step() {
 }
 
 # layout
-step "fie_cluster layout" make gds check LEVEL=fie_cluster NUM_THREADS="$threads"
-step "fie_engine layout" make gds LEVEL=fie_engine NUM_THREADS="$threads"
+step "fie_cluster layout" make gds check LEVEL=fie_cluster NUM_THREADS="$cluster_threads"
+step "fie_engine layout" make gds LEVEL=fie_engine NUM_THREADS="$engine_threads"
 
 # sign-off, the partition first, since the top's levels check reads its run
 step "fie_cluster signoff" signoff run signoff/fie_cluster.toml -j "$jobs"

@@ -37,17 +37,14 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS_DIR)/route
 # ECO on the routed database
 # A level whose final stage repairs nothing (FINISH_REPAIR = 0, the top) has
 # an ECO stage between routing and the final stage, and its final stage
-# reads the ECO's database. Its first run left 720 router markers
-# (top-eco-1); on top-route-5 it ended with 0 markers, +5.4 ps setup at SS
-# and +3.6 ps hold at FF (top-eco-2). On top-route-8 its incremental
-# detailed routing stopped at 1,355 markers (top-eco-5), and the routing and
-# final stages now repair what it did (buffer detours, slew margins, port
-# skew, threshold swaps), so it runs only when asked for: make gds ECO=1.
+# reads the ECO's database. It repairs hold and the clock sinks on the
+# routing stage's extracted wires and routes the whole level again
+# (flow/scripts/eco.tcl). ECO=0 leaves it out.
 # A level's own setting only, never one exported from the level above.
 FINISH_REPAIR := $(if $(filter file,$(origin FINISH_REPAIR)),$(FINISH_REPAIR),1)
 export FINISH_REPAIR
-ECO_LEVEL := $(if $(filter 1,$(ECO)),$(filter 0,$(FINISH_REPAIR)))
-ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/input_chains.tcl flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE) $(FLAT_MEAN)
+ECO_LEVEL := $(if $(filter 0,$(ECO)),,$(filter 0,$(FINISH_REPAIR)))
+ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/port_skew.tcl flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE) $(FLAT_MEAN)
 .PHONY: eco
 eco: $(BUILD_DIR)/5_eco.odb
 
@@ -64,8 +61,8 @@ FINISH_INPUT := $(if $(ECO_LEVEL),5_eco,5_route)
 FINISH_BASE := $(if $(ECO_LEVEL),flow/scripts/finish_eco.tcl,flow/scripts/finish.tcl)
 export FINISH_BASE
 FINISH_TCL := $(if $(BLOCKS),flow/scripts/finish_top.tcl,$(FINISH_BASE))
-FINISH_SCRIPTS := $(FINISH_TCL) $(if $(BLOCKS),$(FINISH_BASE) flow/scripts/vt_swap.tcl) $(if $(ECO_LEVEL),flow/scripts/finish.tcl) \
-  flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE) $(FLAT_MEAN)
+FINISH_SCRIPTS := $(FINISH_TCL) $(if $(BLOCKS),$(FINISH_BASE) flow/scripts/vt_swap.tcl flow/scripts/hold_reference.tcl) \
+  $(if $(ECO_LEVEL),flow/scripts/finish.tcl) flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE) $(FLAT_MEAN)
 
 $(STAMPS_DIR)/finish: $(BUILD_DIR)/$(FINISH_INPUT).odb FORCE
 	$(call update_stamp,$< $(BLOCK_VIEWS) $(FINISH_SCRIPTS) $(STAGE_COMMON),$(PLATFORM_VARS) $(LEVEL_VARS))

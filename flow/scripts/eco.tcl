@@ -1,18 +1,37 @@
 source flow/scripts/load.tcl
 source flow/scripts/report.tcl
+source flow/scripts/port_skew.tcl
 
-# ECO on the routed database
-# Levels whose final stage repairs nothing (FINISH_REPAIR = 0, the top) get
-# this stage between routing and the final stage. It repairs slew,
-# capacitance, setup and hold on the routing stage's extracted wires, holds
-# every cell that repair leaves as it was, and routes again only the nets
-# whose pins were added, removed or moved.
+# ECO on the routed database (top)
+# The routing stage repairs hold and the clock tree on global routes, which
+# read the clock arrivals up to 55 ps later than the extraction does
+# (top-route-9). On top-route-12 sign-off then found hold -11.8 ps at FF on
+# 14 endpoints, one clock pin at 62.3 ps of slew at TT (limit 60) and one
+# port register 51.8 ps after the mean at FF (limit 50). This stage repairs
+# those on the routing stage's extracted wires, at every corner that
+# sign-off times:
+#   1. clock sinks whose slew at typical is over `slew_ps`, and port
+#      registers more than `skew_ps` off the mean at some corner, move to a
+#      leaf of the same root whose buffer stands within `reach_um`;
+#   2. hold is repaired with `hold_ps` to spare;
+#   3. only the new and moved cells are legalized, every signal and clock
+#      wire is taken off, and the router routes the whole top again on the
+#      routing stage's global routes (those of changed nets renewed).
+# The whole route again, because incremental detailed routes of this top
+# stalled: 1,355 markers after top-eco-5, and 274 after a 12-buffer hold
+# ECO on top-route-12 that hit DRT-1231 on a pin it had not touched.
+# Setup is left to the final stage's threshold swaps, on this stage's
+# extraction.
+set slew_ps 54.0
+set skew_ps 42.0
+set reach_um 25.0
+set hold_ps 10.0
 
-# slow and fast corners
+set corners {slow typical fast}
 read_db $build/5_route.odb
-define_corners slow fast
+define_corners {*}$corners
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach corner {slow fast} {
+foreach corner $corners {
   foreach lib [concat $::env(LIB_FILES_[string toupper $corner]) $::env(MACRO_LIBS) \
       [string map [list _slow.lib _$corner.lib] $::env(BLOCK_LIBS)]] {
     read_liberty -corner $corner $lib
@@ -23,7 +42,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_PLACE)
 set block [ord::get_db_block]
-foreach corner {slow fast} {
+set dbu [$block getDbUnitsPerMicron]
+foreach corner $corners {
   read_spef -corner $corner $build/5_route.spef
 }
 # The SDC follows the extracted wires, so that its port budgets count from
@@ -36,9 +56,9 @@ read_sdc $::env(SDC_FILE)
 
 proc report_corners {file} {
   set stream [open $file w]
-  foreach corner {slow fast} {
+  foreach corner $::corners {
     set scene [sta::find_scene $corner]
-    puts $stream [format "%-5s setup wns %7.1f ps  tns %9.1f ps  hold wns %7.1f ps" $corner \
+    puts $stream [format "%-7s setup wns %7.1f ps  tns %9.1f ps  hold wns %7.1f ps" $corner \
       [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
       [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
       [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
@@ -48,27 +68,171 @@ proc report_corners {file} {
   close $stream
 }
 
+# clock sinks (register and macro clock pins), each as {slew_ps pin net},
+# worst slew at typical first
+proc clock_sinks {} {
+  set typical [list [sta::find_scene typical]]
+  set rows {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set worst 0.0
+      foreach vertex [[get_pins $name] vertices] {
+        foreach edge {rise fall} {
+          set worst [expr {max($worst, [$vertex slew_scenes_string $edge $typical max 0 3])}]
+        }
+      }
+      lappend rows [list $worst $name [$net getName]]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $rows]
+}
+
+# port registers' worst distance from the clock's mean arrival, as
+# {ps register corner} , worst first
+proc port_skews {registers} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set rows {}
+  foreach register $registers {
+    set times [::port_skew::arrival $register/CLK]
+    if {![llength $times]} {
+      continue
+    }
+    set worst 0.0
+    set at ""
+    dict for {corner time} $times {
+      set off [expr {abs($time - [dict get $means $corner]) * 1e12}]
+      if {$off > $worst} {
+        set worst $off
+        set at $corner
+      }
+    }
+    lappend rows [list $worst $register $at]
+  }
+  return [lsort -real -decreasing -index 0 $rows]
+}
+
+proc count_over {rows limit} {
+  set count 0
+  foreach row $rows {
+    if {[lindex $row 0] > $limit} {
+      incr count
+    }
+  }
+  return $count
+}
+proc report_clocks {file registers} {
+  set stream [open $file w]
+  set sinks [clock_sinks]
+  puts $stream [format "worst clock sink slew at typical %.1f ps, %d sinks over %.0f ps" \
+    [lindex $sinks 0 0] [count_over $sinks $::slew_ps] $::slew_ps]
+  foreach row [lrange $sinks 0 9] {
+    puts $stream [format "  %6.1f ps  %s on %s" {*}$row]
+  }
+  set skews [port_skews $registers]
+  puts $stream [format "worst port register %.1f ps off the mean, %d over %.0f ps" \
+    [lindex $skews 0 0] [count_over $skews $::skew_ps] $::skew_ps]
+  foreach row [lrange $skews 0 4] {
+    puts $stream [format "  %6.1f ps  %s at %s" {*}$row]
+  }
+  close $stream
+}
+
 # scan_en is released, as in every repair of the flow
 unset_case_analysis [get_ports scan_en]
-report_corners $reports/eco_before.rpt
-puts [exec cat $reports/eco_before.rpt]
-
-proc pin_places {} {
-  set places {}
-  foreach net [[ord::get_db_block] getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[lrange [$iterm getAvgXY] 1 2]
+# port registers as sign-off counts them: every register on a path from a
+# data input or to a data output (scan ports and clocks aside); those that
+# flow/scripts/port_skew.tcl finds (in_ and score_ data ports only) left
+# out u_score_out.score_bank_reg, which score_ready reaches
+proc data_port_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [string match scan_* $name] || $name in {clk ring_clk}
+        || [$net getSigType] ne "SIGNAL"} {
+      continue
     }
-    dict set places [$net getName] $pins
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward $net
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+      lappend backward $net
+    }
   }
-  return $places
+  set seen {}
+  while {[llength $forward]} {
+    set next {}
+    foreach net $forward {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[::port_skew::is_register $inst]} {
+          dict set found [$inst getName] 1
+        } elseif {![[$inst getMaster] isBlock] && ![dict exists $seen [$inst getName]]} {
+          dict set seen [$inst getName] 1
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [[$out getNet] getSigType] eq "SIGNAL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set forward $next
+  }
+  set seen {}
+  while {[llength $backward]} {
+    set next {}
+    foreach net $backward {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[::port_skew::is_register $inst]} {
+        dict set found [$inst getName] 1
+      } elseif {![[$inst getMaster] isBlock] && ![dict exists $seen [$inst getName]]} {
+        dict set seen [$inst getName] 1
+        foreach in [$inst getITerms] {
+          if {[$in isInputSignal] && [$in getNet] ne "NULL" && [[$in getNet] getSigType] eq "SIGNAL"} {
+            lappend next [$in getNet]
+          }
+        }
+      }
+    }
+    set backward $next
+  }
+  return [dict keys $found]
 }
-set before [pin_places]
+set port_registers [data_port_registers]
+puts "eco: [llength $port_registers] port registers"
+if {![llength $port_registers]} {
+  error "eco: no port registers found"
+}
+report_corners $reports/eco_before.rpt
+report_clocks $reports/eco_clocks_before.rpt $port_registers
+puts [exec cat $reports/eco_before.rpt $reports/eco_clocks_before.rpt]
 
-# Fillers and decaps go back where they were, except where a new or resized
-# cell now stands, and plain fillers close the gaps: decaps placed anew put
-# their M1 beside finished wires (partition, second layout).
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Fillers and decaps come out before any change, and the incremental global
+# route starts, so that it sees every net that the changes touch. They go
+# back where they were after legalization, except where a new or resized
+# cell now stands, and plain fillers close the gaps.
 set old_fillers {}
 foreach inst [$block getInsts] {
   if {[regexp {^(DECAP|FILLER)} [[$inst getMaster] getName]]} {
@@ -79,73 +243,164 @@ remove_fillers
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 global_route -start_incremental
 
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# port buffers
-# An output port whose net also feeds logic gets a buffer of its own beside
-# the pin: the top's scan loops, dealt again at the clock-tree stage, end on
-# a flop whose QN also feeds the next stage's logic (scan_out[16] to [18]).
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  set net [$bterm getNet]
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
+# 1. clock sinks
+# Candidate leaves: clock nets driven by a buffer whose sinks are all
+# registers, under the same root (the first gate or port above the
+# buffers), with their buffer within `reach_um` of the sink. A sink over the
+# slew limit goes to the leaf whose sinks' mean arrival is nearest its own
+# at every corner; a port register over the skew limit to the leaf that
+# puts it nearest the mean. The moved pin's arrival is the new leaf's mean
+# until the stage's own extraction.
+proc leaf_nets {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set sinks 0
+    set registers_only 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr sinks
+      if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        set registers_only 0
+      }
+    }
+    if {$registers_only && $sinks} {
+      lassign [$driver getAvgXY] ok x y
+      dict set leaves [$net getName] [list $net $x $y [::port_skew::root $net]]
     }
   }
-  if {!$loads} {
+  return $leaves
+}
+set mean_cache {}
+proc leaf_mean {net} {
+  global mean_cache
+  set key [$net getName]
+  if {[dict exists $mean_cache $key]} {
+    return [dict get $mean_cache $key]
+  }
+  set sums {}
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set times [::port_skew::arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {![dict size $times]} {
+      continue
+    }
+    dict for {corner time} $times {
+      if {![dict exists $sums $corner]} {
+        dict set sums $corner 0.0
+      }
+      dict set sums $corner [expr {[dict get $sums $corner] + $time}]
+    }
+    incr count
+  }
+  set mean [dict map {corner total} $sums {expr {$total / $count}}]
+  dict set mean_cache $key $mean
+  return $mean
+}
+# the worst distance between two dicts of corner times, in seconds
+proc distance {a b} {
+  set worst 0.0
+  dict for {corner time} $a {
+    if {[dict exists $b $corner]} {
+      set worst [expr {max($worst, abs($time - [dict get $b $corner]))}]
+    }
+  }
+  return $worst
+}
+
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+set leaves [leaf_nets]
+set is_port_register {}
+foreach register $port_registers {
+  dict set is_port_register $register 1
+}
+set work {}
+foreach row [clock_sinks] {
+  lassign $row slew pin net_name
+  if {$slew > $slew_ps && [dict exists $leaves $net_name]} {
+    dict set work $pin slew
+  }
+}
+foreach row [port_skews $port_registers] {
+  lassign $row off register corner
+  if {$off > $skew_ps} {
+    dict set work $register/CLK skew
+  }
+}
+set clock_moves 0
+# a leaf takes at most two more sinks
+set taken {}
+dict for {pin reason} $work {
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  set own [$iterm getNet]
+  if {![dict exists $leaves [$own getName]]} {
+    puts "eco: $pin stays on [$own getName], no leaf of registers"
     continue
   }
-  set name port_buffer_$port_buffers
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] $name]
-  set port_net [odb::dbNet_create $block ${name}_net]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $port_net
-  set box [$bterm getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2 * $dbu)}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr port_buffers
-  puts "eco: [$bterm getName] buffered by $name"
+  set root [lindex [dict get $leaves [$own getName]] 3]
+  lassign [$iterm getAvgXY] ok x y
+  set times [::port_skew::arrival $pin]
+  set port [dict exists $is_port_register [$inst getName]]
+  set best ""
+  set best_cost 1.0
+  dict for {name entry} $leaves {
+    lassign $entry net bx by broot
+    if {$net eq $own || $broot ne $root || ([dict exists $taken $name] && [dict get $taken $name] >= 2)
+        || abs($bx - $x) + abs($by - $y) > $reach_um * $dbu} {
+      continue
+    }
+    set estimate [leaf_mean $net]
+    if {$reason eq "skew"} {
+      set cost [distance $estimate $clock_means]
+    } else {
+      set cost [distance $estimate $times]
+      if {$port && [distance $estimate $clock_means] > $skew_ps * 1e-12} {
+        continue
+      }
+    }
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  set now [expr {$reason eq "skew" ? [distance $times $clock_means] : 0.0}]
+  if {$best ne "" && ($reason eq "slew" || $best_cost < $now - 5e-12)} {
+    $iterm disconnect
+    $iterm connect $best
+    dict incr taken [$best getName]
+    incr clock_moves
+    puts [format "eco: %s (%s) from %s to %s, %.1f ps from the %s" $pin $reason [$own getName] \
+      [$best getName] [expr {$best_cost * 1e12}] [expr {$reason eq "skew" ? "mean" : "own arrival"}]]
+  } else {
+    puts "eco: $pin ($reason) stays on [$own getName], no leaf within $reach_um um"
+  }
 }
-global_connect
+puts "eco: $clock_moves clock sinks moved"
 
-# input chains taken the short way (flow/scripts/input_chains.tcl); their
-# nets' extracted wires still count until the stage's own extraction
-source flow/scripts/input_chains.tcl
-set straightened [dict create]
-foreach inst [straighten_input_chains 60] {
-  dict set straightened $inst 1
-}
+# 2. hold
+repair_timing -hold -hold_margin $hold_ps
+report_corners $reports/eco_repaired.rpt
+puts [exec cat $reports/eco_repaired.rpt]
 
-# Setup is repaired before hold, and hold keeps 5 ps: hold buffers on the
-# ingest's inputs are what setup at SS pays for (top, third layout).
-# Electrical repair works to the limits themselves: with 10% margins it
-# found 43 slews instead of 14 and put 30 buffers on long broadcast nets in
-# the band, whose new routes left 2,738 markers there (top-eco-4).
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5
-repair_timing -setup -setup_margin 0 -repair_tns 100
-
-# Cells that repair leaves as they were stay where they are.
+# 3. placement of new and resized cells
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
-      && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $straightened $inst]} {
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -164,19 +419,7 @@ foreach inst [$block getInsts] {
     incr changed_cells
   }
 }
-puts "eco: [llength $locked] cells held in place"
-
-set rerouted 0
-dict for {name pins} [pin_places] {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
-}
-puts "eco: $rerouted nets routed again"
+puts "eco: [llength $locked] cells held in place, $changed_cells new or resized"
 global_route -end_incremental
 
 set held [dict create]
@@ -236,14 +479,26 @@ foreach flavour $::env(VT_TAGS) {
 }
 filler_placement $fillers
 global_connect
+check_placement -verbose
 
-# detailed route of the touched nets
-# A pin without access point (DRT-1231), on a net that was not touched, gets
-# the wires of every net on its instance destroyed too, and the route runs
-# again, at most three times.
+# 4. detailed route of the whole top on the global routes
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "eco: wires of $cleared nets taken off"
+# A pin without access point (DRT-1231) gets the wires of every net on its
+# instance taken off too, and the route runs again, at most three times.
 for {set attempt 1} {1} {incr attempt} {
   set failed [catch {tee -variable text \
-    "detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 20 -verbose 1"} message]
+    "detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 18 -drc_report_iter_step 4 -verbose 1"} message]
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
   if {![llength $pins]} {
     if {$failed} {
@@ -257,7 +512,11 @@ for {set attempt 1} {1} {incr attempt} {
   set cleared 0
   foreach {match pin} $pins {
     set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
     if {$inst eq "NULL"} {
       error "eco: no instance for $pin"
     }
@@ -274,6 +533,7 @@ for {set attempt 1} {1} {incr attempt} {
 # Markers left do not stop the top's flow, as after routing: sign-off's
 # routing check reports each of them.
 set violations [drt::detailed_route_num_drvs]
+check_antennas -report_file $reports/eco_antennas.rpt
 if {![design_is_routed -verbose]} {
   error "eco: unrouted nets"
 }
@@ -284,13 +544,14 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/5_eco.spef.partial
 file rename -force $build/5_eco.spef.partial $build/5_eco.spef
-foreach corner {slow fast} {
+foreach corner $corners {
   read_spef -corner $corner $build/5_eco.spef
 }
 report_corners $reports/eco_corners_scan.rpt
+report_clocks $reports/eco_clocks.rpt $port_registers
 set_case_analysis 0 [get_ports scan_en]
 report_corners $reports/eco_corners.rpt
 set stream [open $reports/eco_summary.rpt w]
-puts $stream "cells changed or added $changed_cells, nets routed again $rerouted, router violations $violations"
+puts $stream "clock sinks moved $clock_moves, cells new or resized $changed_cells, router violations $violations"
 close $stream
-puts [exec cat $reports/eco_corners.rpt $reports/eco_corners_scan.rpt $reports/eco_summary.rpt]
+puts [exec cat $reports/eco_corners.rpt $reports/eco_corners_scan.rpt $reports/eco_clocks.rpt $reports/eco_summary.rpt]

@@ -30,17 +30,23 @@ proc read_db {args} {
 # Once the final stage has read the routing stage's extraction at every
 # corner, the cells of paths that miss 10 ps of setup at SS go to their SL
 # flavour, which needs neither placement nor routing, and swaps that would
-# take a hold check at FF below 0 are taken back. On top-route-9's final
+# take a hold check at FF below 5 ps are taken back. On top-route-9's final
 # database 295 cells so took setup at SS from -56.6 ps to +0.5 ps (scratch
-# run), hold at FF unchanged.
+# run), hold at FF unchanged. The clk input ports' hold counts from
+# sign-off's fast-corner reference first (flow/scripts/hold_reference.tcl):
+# with a floor of 0 and without it, the swaps after the ECO stage took
+# in_data[213]'s hold buffers to SL, and sign-off read its hold at FF at
+# -1.1 ps where this stage read +1.9 ps (top-eco-6).
 source flow/scripts/vt_swap.tcl
+source flow/scripts/hold_reference.tcl
 set ::finish_top_spefs 0
 rename read_spef finish_top_read_spef
 proc read_spef {args} {
   finish_top_read_spef {*}$args
   incr ::finish_top_spefs
   if {$::finish_top_spefs == 3} {
-    vt_swap_setup 10 0
+    add_hold_reference_margin 1.0
+    vt_swap_setup 10 5
   }
 }
 # flow/scripts/flat_mean.tcl counts the partitions' registers into the mean

@@ -1,0 +1,138 @@
+Eighth layout
+=============
+
+The eighth pass started from top-route-12's routed database and took on
+what its sign-off left open: hold at FF on 14 endpoints, clock slew at TT
+on one pin and port skew at FF on one register. Neither the partition nor
+the top's stages up to routing ran again: no script that they use
+changed. All runs on 14 threads.
+
+Diagnosis on top-route-12
+-------------------------
+
+Scratch sessions on top-route-12's final database with its extracted
+parasitics:
+
+* Clock slew at TT (62.3 ps, limit 60): ``clknet_leaf_30_clk_regs``,
+  driven by a BUFx8 at (52.1, 112.6) um, reached from y = 111 to 166 um;
+  ``u_ingest.entry_data[450]_reg`` sat at (41, 166) um. Its neighbour
+  ``clknet_leaf_29_clk_regs`` reached as far (``entry_data[192]_reg`` at
+  (41, 168) um, 55.6 ps). Both took registers moved by the clock-tree
+  stage's port-skew pass (flow/scripts/port_skew.tcl), which takes a
+  clock net as a candidate when any of its sinks lies within reach of the
+  register, however far its buffer stands. That pass is unchanged here; its
+  long leaves are the reason for the clock-sink moves below.
+* Port skew at FF: ``u_score_out.score_bank_reg`` hung on
+  ``clknet_leaf_89_clk_regs`` at the east end, 51.6 ps after the top
+  registers' mean at FF. port_skew.tcl did not take it as a port
+  register: it follows only the ``in_`` inputs and ``score_`` outputs, and
+  this register is reached from the ``score_ready`` input.
+* Hold at FF: 41 endpoints under 0 on the extraction (-11.8 ps), as
+  sign-off read them.
+
+ECO stage (top-eco-6)
+---------------------
+
+flow/scripts/eco.tcl was rewritten, and runs by default for the top
+(``make gds``; ``ECO=0`` leaves it out). It reads the routing stage's
+database and extraction at SS, TT and FF and:
+
+1. moves clock sinks over 54 ps of slew at TT, and port registers more
+   than 42 ps off the mean at any corner, to a leaf of the same root whose
+   buffer stands within 25 um. Port registers are all registers on a path
+   from a data input or to a data output: 677 here.
+2. repairs hold with 10 ps to spare;
+3. legalizes only the new and resized cells, takes off the wires of every
+   signal and clock net, and routes the whole top again on its global
+   routes (those of changed nets renewed by an incremental global route).
+
+Lines from its log (``build/fie_engine/logs/5_eco.log``, two of the eight
+moves shown); the before and after lines condense its reports
+``eco_before.rpt``, ``eco_clocks_before.rpt``, ``eco_corners.rpt`` and
+``eco_clocks.rpt``:
+
+.. code-block:: text
+
+   before:  slow setup wns -29.6 ps (before the final stage's swaps)   fast hold wns -11.8 ps
+            worst clock sink slew at typical 62.3 ps, 7 sinks over 54 ps
+            worst port register 51.6 ps off the mean (u_score_out.score_bank_reg at fast)
+   eco: u_ingest.entry_data\[450\]_reg/CLK (slew) from clknet_leaf_30_clk_regs to clknet_leaf_62_clk_regs, 6.9 ps from the own arrival
+   eco: u_score_out.score_bank_reg/CLK (skew) from clknet_leaf_89_clk_regs to clknet_leaf_99_clk_regs, 3.1 ps from the mean
+   eco: 8 clock sinks moved
+   [INFO RSZ-0046] Found 152 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 121 hold buffers.
+   eco: 29414 cells held in place, 171 new or resized
+   eco: 155080 of 155314 fillers and decaps put back
+   eco: wires of 30717 nets taken off
+   router markers after each pass: 9980 1150 644 21 24 3 0
+   after:   slow setup wns -28.3 ps   fast hold wns +3.0 ps   typical hold wns +17.5 ps
+            worst clock sink slew at typical 45.7 ps, 0 sinks over 54 ps
+            worst port register 30.1 ps off the mean (u_ingest.entry_data[494]_reg at slow)
+   5_eco done in 1902 s
+
+Hold came out 7 ps below the margin after the new route (+10.0 on the
+repair's estimate, +3.0 extracted), in line with the 7 ps that ``signoff help closing`` gives for a whole
+re-route (section "asap7, at 20,000 cells and more").
+
+Final stage: three tries on the same ECO database
+-------------------------------------------------
+
+Each was followed by ``signoff run signoff/fie_engine.toml --only
+clocks,slack,electrical`` (about 3 minutes). Clocks and electrical passed
+all three times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - final stage
+     - swaps to SL
+     - flow: setup SS / hold FF (ps)
+     - sign-off: setup / hold (ps)
+   * - threshold swaps with a hold floor of 0 (as top-route-12)
+     - 674
+     - +4.2 / +1.9
+     - +9.1 / -1.1 at FF, 1 endpoint (``in_data[213]``)
+   * - without flow/scripts/flat_mean.tcl, floor 5
+     - 1,568
+     - 0.0 / +3.0
+     - +13.1 / -6.3 at FF, 13 endpoints (``in_data[211]``)
+   * - flat_mean.tcl, hold counted from sign-off's FF reference, floor 5
+     - 762
+     - -1.4 / +1.8
+     - +9.9 / +2.7 (``in_data[229]`` into ``entry_data[485]_reg``)
+
+Cause of the first miss: the swaps took the four hold buffers of
+``in_data[213]`` (BUFx2, R) and its input buffer to SL. The flow read
++9.8 ps on that path and sign-off -1.1 ps. The SDC counts the port budgets
+from the register that ``at_mean_arrival`` chooses. Sign-off times one
+corner a session, so at FF its reference is ``trunk_feat[326]_reg``, the
+top register nearest the top registers' mean at FF alone (0.312 ns early
+arrival). The flow, with every corner loaded and flat_mean.tcl, takes one
+register for all corners (``accumulate_sum[74]_reg`` with FF alone, 0.323
+ns; ``u_accumulator.pair_low[14]_reg`` with all three). The flow therefore
+read hold at the clk input ports about 11 ps better than sign-off.
+Leaving flat_mean.tcl out did not mend it: its one reference for three
+corners was no nearer sign-off's at FF, and the swaps needed at SS
+doubled.
+
+Fix (flow/scripts/hold_reference.tcl, final stage only): before the
+swaps, the clk input ports get a second, flow-only minimum input delay,
+lower by the gap between the two references at FF plus 1 ps. In
+top-eco-6's final stage that was 12.3 ps (``load_data[149]_reg`` against
+``u_accumulator.pair_low[14]_reg``). The swaps then keep 5 ps of hold at FF
+on that reckoning (``vt_swap_setup 10 5``).
+Seven cells on paths that are short of both setup at SS and hold at FF
+were swapped and taken back in each of rounds 2 to 8. The final stage's
+own setup at SS reads -1.4 ps, counted with flat_mean.tcl's reference.
+Sign-off's setup reads +9.9 ps.
+
+Still weak, not changed here
+----------------------------
+
+* The ECO stage repairs hold with flat_mean.tcl's one reference, so its
+  10 ps margin at the clk input ports is about 11 ps less on sign-off's
+  reckoning. The worst sign-off hold (+2.7 ps) is on such a port.
+* The clock-tree stage's port-skew pass still takes a leaf as a candidate
+  by its nearest sink rather than its buffer, and still finds port
+  registers from the ``in_`` and ``score_`` data ports only. The ECO stage
+  repairs what that leaves; a change there needs a new route of the top.

@@ -55,8 +55,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 
     make all
 
-The top (`FINISH_REPAIR = 0`) repairs on global routes only, and its final stage then swaps the cells of paths that still miss setup on the extracted wires to their SL flavour, which changes neither placement nor routing (flow/scripts/vt_swap.tcl). Before that the routing stage brings back buffers left far outside the box of their pins (flow/scripts/detours.tcl), moves port registers more than 40 ps off the registers' mean clock arrival to a nearer clock net (flow/scripts/port_skew.tcl), and repairs hold at the `in_` ports with 22 ps more than the constraints ask. An ECO stage between routing and the final stage (`make gds ECO=1`) repairs slew, capacitance, setup and hold on the extracted wires and routes the touched nets again; it is off by default, since on top-route-8 its incremental detailed routing stopped at 1,355 router markers (run top-eco-5), and on top-route-5 it had ended with 0 markers (run top-eco-2, not signed off). The partition repairs in its final stage instead.
+The top (`FINISH_REPAIR = 0`) repairs on global routes only, and its final stage then swaps the cells of paths that still miss setup on the extracted wires to their SL flavour, which changes neither placement nor routing (flow/scripts/vt_swap.tcl). Before that the routing stage brings back buffers left far outside the box of their pins (flow/scripts/detours.tcl), moves port registers more than 40 ps off the registers' mean clock arrival to a nearer clock net (flow/scripts/port_skew.tcl), and repairs hold at the `in_` ports with 22 ps more than the constraints ask. Between routing and the final stage, the top's ECO stage (flow/scripts/eco.tcl) works on the routing stage's extracted wires at SS, TT and FF: clock sinks over 54 ps of slew at TT, and port registers more than 42 ps off the mean clock arrival, move to a leaf of the same root whose buffer stands within 25 um; hold is repaired with 10 ps to spare; only new and resized cells are legalized; then every signal and clock wire is taken off and the whole top is routed again on its global routes. It routes everything again because incremental detailed routes of this top stalled (1,355 router markers on top-eco-5, 274 after a 12-buffer hold ECO on top-route-12). `make gds ECO=0` leaves the stage out. Before its threshold swaps, the top's final stage counts the hold of the clk input ports from sign-off's fast-corner reference register, which sign-off, timing one corner a session, picks about 11 ps earlier than a session with every corner loaded (flow/scripts/hold_reference.tcl); swaps that would leave a hold check at FF under 5 ps are taken back. The partition repairs in its final stage instead.
 
-`make signoff` rebuilds both levels to GDS, runs `signoff run` on `fie_cluster` and then on `fie_engine` (both modes), and then the project's own checks on the signed-off netlists and parasitics: flat timing across both levels at SS and FF, the flat-netlist latency simulation in all four placements, the scan shift through all 21 chains, the four-state reset simulation, the SLVT share, and the outline, channels and clock figures. Only SIGNOFF PASS from the `signoff` command is sign-off; the own checks cover what it leaves out.
+`make signoff` rebuilds both levels to GDS (the partition on 12 threads and the top on 14, as the recorded runs were built; `CLUSTER_THREADS` and `ENGINE_THREADS` change that), runs `signoff run` on `fie_cluster` and then on `fie_engine` (both modes), and then the project's own checks on the signed-off netlists and parasitics: flat timing across both levels at SS and FF, the flat-netlist latency simulation in all four placements, the scan shift through all 21 chains, the four-state reset simulation, the SLVT share, and the outline, channels and clock figures. Only SIGNOFF PASS from the `signoff` command is sign-off; the own checks cover what it leaves out.
 
 Stages redo only when the content of their inputs changes. `build/` may be a link to a cache folder.
