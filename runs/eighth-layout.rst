@@ -136,3 +136,33 @@ Still weak, not changed here
   by its nearest sink rather than its buffer, and still finds port
   registers from the ``in_`` and ``score_`` data ports only. The ECO stage
   repairs what that leaves; a change there needs a new route of the top.
+
+Sign-off and own checks on top-eco-6
+------------------------------------
+
+With the three final-stage tries behind it, ``signoff run
+signoff/fie_engine.toml -j 8 --record`` on top-eco-6 gave SIGNOFF PASS (29
+passed; drc 2,168 s) with setup +9.9 ps and hold +2.7 ps. The project's own
+checks on the same netlists and parasitics then passed, flat timing
+included, with a hold WNS of "-0.0" ps at FF in func mode. That was a
+miss: ``bcast_feat[1798]_reg`` into ``u_cluster0/feat_q[262]_reg`` read
+-0.046 ps. The flat check rounded its WNS to 0.1 ps before it compared
+it with 0, so -0.046 ps became -0.0 and passed. checks/timing/flat.tcl
+now records the WNS and TNS to 0.0001 ps, and checks/timing/flat.sh
+accepts only that form. Run again on the same inputs, the check failed
+(func, FF: -0.0461 ps).
+
+Cause: the top's timing with the partition's Liberty view read +9.1 ps
+at ``u_cluster0/bcast_feat[262]``, and flat timing read the same path
+about 9 ps worse. At FF, 12 partition inputs had less than 10 ps with the
+view, and 116 less than 15 ps, all in ``u_cluster0``. Fix
+(``vt_swap_hold_partitions`` in flow/scripts/vt_swap.tcl, called by the
+top's final stage after the setup swaps): on every path into a
+partition's input with under 14 ps of hold at FF, the top's cells go from
+L or SL to R, the slowest flavour. A swap is taken back if it makes a
+path miss 10 ps of setup at SS. On top-eco-6 that touched 100 inputs and
+swapped 102 cells (the launching ``bcast_feat`` registers and their
+inverters), and took none back. Setup at SS and hold at FF in the final
+stage did not move. Flat timing with the new netlist and the previous
+sign-off's parasitics (the wires are unchanged) read +2.99 ps hold at FF
+and +4.6 ps setup at SS.

@@ -133,7 +133,7 @@ for session in "${sessions[@]}"; do
   while read -r key rest; do
     case $key in
       setup_wns | setup_tns | hold_wns | hold_tns)
-        [[ $rest =~ ^-?[0-9]+\.[0-9]$ ]] || { echo "flat: $name: bad value in '$key $rest'" >&2; broken=1; }
+        [[ $rest =~ ^-?[0-9]+\.[0-9]{4}$ ]] || { echo "flat: $name: bad value in '$key $rest'" >&2; broken=1; }
         printf -v "$key" '%s' "$rest"
         ;;
       unannotated | partial)

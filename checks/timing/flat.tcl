@@ -64,8 +64,10 @@ foreach {check side} {setup max hold min} {
   if {abs($worst) > 1e20} {
     error "flat: no $check path is constrained"
   }
-  record ${check}_wns [format %.1f $worst]
-  record ${check}_tns [format %.1f [total_negative_slack -$side]]
+  # to 0.0001 ps: rounded to 0.1 ps, a hold miss of -0.046 ps read -0.0 and
+  # passed (top-eco-6)
+  record ${check}_wns [format %.4f $worst]
+  record ${check}_tns [format %.4f [total_negative_slack -$side]]
   report_checks -path_delay $side -group_path_count 5 -sort_by_slack -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $out/$check.rpt
   set paths [find_timing_paths -path_delay $side -group_path_count 5 -sort_by_slack]
