@@ -840,9 +840,10 @@ The first grid (0.544 um M7 on 10.8 um, 1.6 um M8 and M9 on 21.6 um, bumps
 assumed on a 150 um grid) read 45.6% on VDD and 52.7% on VSS at the first
 sign-off of the top. With 2.0 um M7 straps on 10.8 um and bumps on a 40 um
 grid the second sign-off read 1.74% and 1.70%, worst at the partitions'
-supply pins, but those M7 straps break M7.W.2. The present grid is
-estimated at 1.43% on VDD and 1.51% on VSS on the second layout (see the
-run records); it has not been signed off yet.
+supply pins, but those M7 straps break M7.W.2. The present grid was
+estimated at 1.43% on VDD and 1.51% on VSS on the second layout, and read
+1.44% on VDD and 1.69% on VSS in the top's sign-off on run top-eco-6,
+which passed (estimates: the memories' power views are typical only).
 
 Threshold voltages
 ------------------

@@ -324,3 +324,13 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0
      - 0 router markers after 7 passes; drc pass
      - 180,529 die
+   * - top-eco-6
+     - a378994 (ECO stage) and 7407e7c (final stage), 14 threads, on top-route-12's routed database and cluster-route-5
+     - ``fie_engine``
+     - final database and GDS; signoff run: SIGNOFF PASS, 29 passed (runs/signoff-fie_engine.txt, runs/eighth-layout.rst); own checks pass except four-state (runs/checks-eco6.txt)
+     - -28.3 (ECO stage, extracted); -1.4 in the final stage's own reckoning after its threshold swaps; +9.1 in sign-off; flat +4.6
+     - -1,615.3 before the swaps; -1.4 after; 0 in sign-off
+     - +3.0 (FF, ECO stage, extracted); +2.9 (FF, sign-off); flat +3.0
+     - 0
+     - 0 router markers after 7 passes; drc pass
+     - 180,529 die

@@ -166,3 +166,26 @@ inverters), and took none back. Setup at SS and hold at FF in the final
 stage did not move. Flat timing with the new netlist and the previous
 sign-off's parasitics (the wires are unchanged) read +2.99 ps hold at FF
 and +4.6 ps setup at SS.
+
+Sign-off of the final database
+------------------------------
+
+After the final stage ran again with 7407e7c, ``signoff run
+signoff/fie_engine.toml -j 8 --record`` gave SIGNOFF PASS, 29 passed
+(runs/signoff-fie_engine.txt; drc 2,354 s). Figures from that run:
+
+* setup +9.1 ps (worst corner), hold +2.9 ps (FF);
+* clock slew at TT 45.7 ps (limit 60), port skew at most 31.1 ps at SS
+  (limit 50);
+* IR drop 1.44% on VDD and 1.69% on VSS (estimates: the memories' power
+  views are typical only);
+* runs/signoff.csv now holds the top's figures.
+
+Own checks on its netlists and parasitics (runs/checks-eco6.txt):
+
+* flat timing passes: setup +4.6 ps (func, SS), hold +3.0 ps (func and
+  shift, FF);
+* the SLVT share is 3.70% in the top and 1.05% over the chip;
+* the outline and clock figures pass, the latency simulation passes in all
+  four placements, and the scan shift passes through every chain;
+* the four-state reset simulation fails as before (a listed miss).

@@ -12,3 +12,17 @@ fie_cluster,setup_slack_ns,0.204748
 fie_cluster,synth_cells,13722
 fie_cluster,timed_endpoints,9664
 fie_cluster,wire_length_um,252915
+fie_engine,bench_batch_cycles,3584
+fie_engine,cell_area_um2,4311.82
+fie_engine,core_area_um2,178371
+fie_engine,die_area_um2,180529
+fie_engine,excepted_endpoints,164
+fie_engine,exceptions,12
+fie_engine,hold_slack_ns,0.002895
+fie_engine,max_delays_ns,3
+fie_engine,period_ns,1
+fie_engine,power_mw,342.139
+fie_engine,setup_slack_ns,0.009066
+fie_engine,synth_cells,15274
+fie_engine,timed_endpoints,26522
+fie_engine,wire_length_um,757650
