@@ -6,8 +6,9 @@ cd "$(dirname "$0")/.."
 
 jobs="${SIGNOFF_JOBS:-8}"
 # Thread counts are pinned per level, as the recorded runs used them
-# (cluster-route-5 on 12, the top's runs on 14), so that a rebuild repeats
-# them: the router's result may depend on the count.
+# (cluster-route-5 on 12, the top's runs on 14). On the same count the
+# top's stages up to global routing repeated exactly, and detailed routing
+# did not (top-rebuild-1, which still passed sign-off).
 cluster_threads="${CLUSTER_THREADS:-12}"
 engine_threads="${ENGINE_THREADS:-14}"
 results=build/signoff/results.txt

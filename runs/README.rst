@@ -334,3 +334,13 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0
      - 0 router markers after 7 passes; drc pass
      - 180,529 die
+   * - top-rebuild-1
+     - fresh clone of a378994 (final stage of 7407e7c), 14 threads, from synthesis, with cluster-route-5's partition build
+     - ``fie_engine``
+     - final database and GDS; signoff run: SIGNOFF PASS, 29 passed, record within its margins (runs/signoff-fie_engine-rebuild.txt, runs/eighth-layout.rst); own checks pass except four-state
+     - -11.9 (routing stage, extracted); -26.5 (ECO stage); +0.1 in the final stage's own reckoning; +8.2 in sign-off; flat +8.2
+     - -1,216.4 before the swaps; 0 after
+     - +3.3 (FF, ECO stage); +2.5 (FF, sign-off); flat +3.3
+     - 0
+     - 0 router markers after 7 passes; drc pass
+     - 180,529 die

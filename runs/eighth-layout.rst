@@ -189,3 +189,39 @@ Own checks on its netlists and parasitics (runs/checks-eco6.txt):
 * the outline and clock figures pass, the latency simulation passes in all
   four placements, and the scan shift passes through every chain;
 * the four-state reset simulation fails as before (a listed miss).
+
+Rebuild from a clean checkout (top-rebuild-1)
+---------------------------------------------
+
+A fresh clone of a378994 built the top from synthesis to GDS on 14
+threads (``make LEVEL=fie_engine NUM_THREADS=14 gds``) in a build folder of
+its own, with the partition's build of cluster-route-5 copied in. Before
+its final stage ran, the clone was brought to 46f7d7f: its final-stage
+scripts are those of 7407e7c, and no other stage's scripts changed after
+a378994.
+
+* Synthesis to the clock tree repeated top-route-12 exactly: every report
+  of those stages is byte for byte the same.
+* The routing stage's global routes and repairs repeated too (its global
+  timing and electrical reports are the same). Detailed routing did not
+  repeat on 14 threads: markers after each pass 9949 1134 695 28 6 6 0,
+  against 9962 1249 650 13 2 2 0. The extracted wires differ: setup at SS
+  -11.9 ps against -18.3 ps, hold at FF -16.1 ps against -13.3 ps.
+  So a pinned thread count did not make this router repeat its result here.
+* ECO stage: 10 clock sinks moved, 121 hold buffers, markers 10017 1122
+  722 15 5 5 0. Extracted: setup at SS -26.5 ps, hold at FF +3.3 ps, worst
+  clock sink slew at TT 47.5 ps.
+* Final stage: 689 cells to SL, then 27 cells to R on 25 partition
+  inputs. Its own setup at SS is +0.1 ps and its hold at FF +0.7 ps.
+* ``signoff run signoff/fie_engine.toml -j 8`` in the clone: SIGNOFF PASS,
+  29 passed (runs/signoff-fie_engine-rebuild.txt). Lock is not applicable
+  there, because the clone stands outside the project's folder. Setup is
+  +8.2 ps and hold +2.5 ps, and record passes: every figure lies within its
+  margin of runs/signoff.csv.
+* Own checks on the clone's sign-off netlists and parasitics: flat timing
+  passes (setup +8.2 ps at SS, hold +3.3 ps at FF in both modes), and so do
+  the SLVT share (3.45% top, 0.98% chip), outline and clocks, latency and
+  scan shift. Four-state fails as on top-eco-6.
+
+The layout in ``build/`` is top-eco-6's. A rebuild passes sign-off with
+slightly different figures, because the router does not repeat.

@@ -2,7 +2,7 @@
 
 Bogan-FIE is the gradient-boosted forest inference engine of a tabular-inference card. One engine holds a model of up to 256 trees of depth 6 over 64 features of 8-bit bins, and scores batches of 64 samples at 32 node evaluations per cycle, a full batch every 3,584 cycles. It is written in SystemVerilog and implemented in ASAP7 at 1.0 GHz as two levels: the top `fie_engine` and the tree-cluster partition `fie_cluster`, which is hardened once and placed four times.
 
-**Status: both levels signed off.** RTL is frozen (Plan, section RTL freeze). `fie_cluster`: SIGNOFF PASS, 28 checks pass, rebuilt from a clean checkout with the same figures (run cluster-route-5, runs/signoff-fie_cluster.txt). `fie_engine`: SIGNOFF PASS, 29 checks pass, on run top-eco-6 (runs/signoff-fie_engine.txt, runs/eighth-layout.rst). It took an ECO stage on the routed top, which repairs hold and two clock sinks on the extracted wires and routes the top again. The final stage then swaps 762 cells to SL for setup and 102 to R for hold into the partitions. The project's own checks on the signed-off netlists pass, flat timing across both levels included (runs/checks-eco6.txt). The one exception is the four-state reset simulation: `scan_out` stays unknown after reset with `scan_en` low, a listed miss. `signoff/pending` lists it, and the locked planned sizes that are twice the specification's estimates.
+**Status: both levels signed off.** RTL is frozen (Plan, section RTL freeze). `fie_cluster`: SIGNOFF PASS, 28 checks pass, rebuilt from a clean checkout with the same figures (run cluster-route-5, runs/signoff-fie_cluster.txt). `fie_engine`: SIGNOFF PASS, 29 checks pass, on run top-eco-6 (runs/signoff-fie_engine.txt, runs/eighth-layout.rst). It took an ECO stage on the routed top, which repairs hold and two clock sinks on the extracted wires and routes the top again. The final stage then swaps 762 cells to SL for setup and 102 to R for hold into the partitions. The project's own checks on the signed-off netlists pass, flat timing across both levels included (runs/checks-eco6.txt). A rebuild of the top from a clean checkout also gave SIGNOFF PASS, with setup +8.2 ps and hold +2.5 ps (run top-rebuild-1). Its figures differ slightly, because the detailed router did not repeat its result on the same thread count. The one exception is the four-state reset simulation: `scan_out` stays unknown after reset with `scan_en` low, a listed miss. `signoff/pending` lists it, and the locked planned sizes that are twice the specification's estimates.
 
 <img src="runs/fie_cluster_final.png" alt="routed fie_cluster" width="240">
 
