@@ -32,9 +32,15 @@ step() {
 step "fie_cluster layout" make gds check LEVEL=fie_cluster NUM_THREADS="$cluster_threads"
 step "fie_engine layout" make gds LEVEL=fie_engine NUM_THREADS="$engine_threads"
 
-# sign-off, the partition first, since the top's levels check reads its run
-step "fie_cluster signoff" signoff run signoff/fie_cluster.toml -j "$jobs"
-step "fie_engine signoff" signoff run signoff/fie_engine.toml -j "$jobs"
+# sign-off, the partition first, since the top's levels check reads its run;
+# each run renews its rows of runs/signoff.csv (SIGNOFF_RECORD=0 leaves
+# them as committed, and the record check then compares against them)
+record=()
+if [ "${SIGNOFF_RECORD:-1}" != 0 ]; then
+  record=(--record)
+fi
+step "fie_cluster signoff" signoff run signoff/fie_cluster.toml -j "$jobs" "${record[@]}"
+step "fie_engine signoff" signoff run signoff/fie_engine.toml -j "$jobs" "${record[@]}"
 
 # own checks on the signed-off netlists and parasitics
 export ENGINE_NETLIST=build/signoff/fie_engine/layout/final.v

@@ -44,7 +44,7 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS_DIR)/route
 FINISH_REPAIR := $(if $(filter file,$(origin FINISH_REPAIR)),$(FINISH_REPAIR),1)
 export FINISH_REPAIR
 ECO_LEVEL := $(if $(filter 0,$(ECO)),,$(filter 0,$(FINISH_REPAIR)))
-ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/port_skew.tcl flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE) $(FLAT_MEAN)
+ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/port_skew.tcl flow/scripts/hold_reference.tcl flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE) $(FLAT_MEAN)
 .PHONY: eco
 eco: $(BUILD_DIR)/5_eco.odb
 

@@ -27,3 +27,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram7_64x256 = 1.5
 macro_mw.fakeregfile_128x64 = 0.6
+
+# partition outline, fixed at RTL freeze: 1.3:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 28600

@@ -74,3 +74,8 @@ macro_mw.fakeregfile_64x64 = 0.6
 [[goal]]
 figure = "bench_batch_cycles"
 max = 3584
+
+# top outline, fixed at RTL freeze: strip of about 3:1, channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 180600

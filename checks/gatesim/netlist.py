@@ -6,6 +6,9 @@ import sys
 
 BUFFER = re.compile(r"^(BUFx|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INVx|CKINV)")
+# the flow's gate on each scan_out: the chain's last output (A) and scan_en
+SCAN_OUT_GATE = re.compile(r"^AND2x")
+SCAN_OUT_GATE_NAME = re.compile(r"^scan_out_gate_\d+$")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 
 
@@ -144,6 +147,8 @@ class Chains:
                     pending.extend((output, parity) for output in connections.get("Y", []))
                 elif INVERTER.match(cell) and pin == "A":
                     pending.extend((output, parity ^ 1) for output in connections.get("Y", []))
+                elif SCAN_OUT_GATE.match(cell) and SCAN_OUT_GATE_NAME.match(name.lstrip("\\")) and pin == "A":
+                    pending.extend((output, parity) for output in connections.get("Y", []))
         return found
 
     def follow(self, chain, start, stop):

@@ -140,10 +140,16 @@ foreach chain $loops index [lsearch -all $loops *] {
       $output connect $net
     }
   }
-  set bterm [$block findBTerm scan_out\[$chain\]]
-  lappend stale [$bterm getNet]
-  $bterm disconnect
-  $bterm connect $net
+  # the scan_en gate that the placement stage put on scan_out takes the
+  # new last output (flow/scripts/scan_stitch.tcl)
+  set gate [$block findInst scan_out_gate_$chain]
+  if {$gate eq "NULL"} {
+    error "cts: no scan_out_gate_$chain"
+  }
+  set gate_input [$gate findITerm A]
+  lappend stale [$gate_input getNet]
+  $gate_input disconnect
+  $gate_input connect $net
   dict set chains $chain [lmap inst $order {string map {\\ {}} [$inst getName]}]
 }
 foreach net [lsort -unique $stale] {
@@ -166,7 +172,9 @@ puts "cts: chains $loops dealt again as loops from the west end"
 # A loop may end on a flop whose QN also feeds the next stage's logic, and
 # sign-off wants a buffer between every switching port and its logic
 # (scan_out[16] to [18] had none in top-route-4). Each such output gets a
-# buffer of its own beside its pin.
+# buffer of its own beside its pin. Since each scan_out has its scan_en
+# gate beside its pin, no port's net has such a load; the pass stays as a
+# guard.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set port_buffers 0

@@ -53,6 +53,13 @@ foreach corner $corners {
 source flow/scripts/flat_mean.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+# Hold at the clk input ports counts from sign-off's fast-corner reference
+# register (flow/scripts/hold_reference.tcl), so that the margin below is
+# the margin sign-off sees: on top-eco-6 this stage's single reference sat
+# 10.9 ps later at FF than sign-off's, and in_ port paths repaired to
+# +10 ps here read +2.9 ps at sign-off.
+source flow/scripts/hold_reference.tcl
+add_hold_reference_margin 0.0
 
 proc report_corners {file} {
   set stream [open $file w]
@@ -146,76 +153,7 @@ proc report_clocks {file registers} {
 
 # scan_en is released, as in every repair of the flow
 unset_case_analysis [get_ports scan_en]
-# port registers as sign-off counts them: every register on a path from a
-# data input or to a data output (scan ports and clocks aside); those that
-# flow/scripts/port_skew.tcl finds (in_ and score_ data ports only) left
-# out u_score_out.score_bank_reg, which score_ready reaches
-proc data_port_registers {} {
-  set block [ord::get_db_block]
-  set found {}
-  set forward {}
-  set backward {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    set name [$bterm getName]
-    if {$net eq "NULL" || [string match scan_* $name] || $name in {clk ring_clk}
-        || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[$bterm getIoType] eq "INPUT"} {
-      lappend forward $net
-    } elseif {[$bterm getIoType] eq "OUTPUT"} {
-      lappend backward $net
-    }
-  }
-  set seen {}
-  while {[llength $forward]} {
-    set next {}
-    foreach net $forward {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[::port_skew::is_register $inst]} {
-          dict set found [$inst getName] 1
-        } elseif {![[$inst getMaster] isBlock] && ![dict exists $seen [$inst getName]]} {
-          dict set seen [$inst getName] 1
-          foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [[$out getNet] getSigType] eq "SIGNAL"} {
-              lappend next [$out getNet]
-            }
-          }
-        }
-      }
-    }
-    set forward $next
-  }
-  set seen {}
-  while {[llength $backward]} {
-    set next {}
-    foreach net $backward {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      set inst [$driver getInst]
-      if {[::port_skew::is_register $inst]} {
-        dict set found [$inst getName] 1
-      } elseif {![[$inst getMaster] isBlock] && ![dict exists $seen [$inst getName]]} {
-        dict set seen [$inst getName] 1
-        foreach in [$inst getITerms] {
-          if {[$in isInputSignal] && [$in getNet] ne "NULL" && [[$in getNet] getSigType] eq "SIGNAL"} {
-            lappend next [$in getNet]
-          }
-        }
-      }
-    }
-    set backward $next
-  }
-  return [dict keys $found]
-}
-set port_registers [data_port_registers]
+set port_registers [::port_skew::port_registers]
 puts "eco: [llength $port_registers] port registers"
 if {![llength $port_registers]} {
   error "eco: no port registers found"

@@ -7,8 +7,9 @@
 # while it had been about 24 ps after it on the tree stage's figures. On
 # global routes, where the clock nets have their layers, each port register
 # more than `limit_ps` off the mean at some corner moves to the clock net
-# within `reach_um` of it, behind the same clock gate (or none), whose
-# existing sinks' mean arrival puts it nearest the mean at its worst corner.
+# whose buffer stands within `reach_um` of it, behind the same clock gate
+# (or none), whose existing sinks' mean arrival puts it nearest the mean at
+# its worst corner.
 # Returns the number of registers moved.
 
 namespace eval ::port_skew {}
@@ -49,30 +50,34 @@ proc ::port_skew::worst {times means} {
   return $worst
 }
 
-# registers at the in_ and score_ ports: the registers that the in_ inputs
-# reach through logic, and those that reach the score_ outputs, up to
-# `depth` gates away
+# port registers as sign-off counts them: every register on a path from a
+# data input or to a data output (scan ports and clocks aside), through any
+# depth of logic. Counting only the in_ and score_ data ports, up to 8
+# gates away, left out u_score_out.score_bank_reg, which score_ready
+# reaches (top-route-12).
 proc ::port_skew::is_register {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
-proc ::port_skew::port_registers {{depth 8} {sides {in out}}} {
+proc ::port_skew::port_registers {} {
   set block [ord::get_db_block]
   set found {}
   set forward {}
   set backward {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL"} {
+    set name [$bterm getName]
+    if {$net eq "NULL" || [string match scan_* $name] || $name in {clk ring_clk}
+        || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    if {"in" in $sides && [string match in_* [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
+    if {[$bterm getIoType] eq "INPUT"} {
       lappend forward $net
-    } elseif {"out" in $sides && [string match score_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
       lappend backward $net
     }
   }
   set seen {}
-  for {set level 0} {$level < $depth && [llength $forward]} {incr level} {
+  while {[llength $forward]} {
     set next {}
     foreach net $forward {
       foreach iterm [$net getITerms] {
@@ -85,7 +90,7 @@ proc ::port_skew::port_registers {{depth 8} {sides {in out}}} {
         } elseif {![[$inst getMaster] isBlock] && ![dict exists $seen [$inst getName]]} {
           dict set seen [$inst getName] 1
           foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [[$out getNet] getSigType] eq "SIGNAL"} {
               lappend next [$out getNet]
             }
           }
@@ -95,7 +100,7 @@ proc ::port_skew::port_registers {{depth 8} {sides {in out}}} {
     set forward $next
   }
   set seen {}
-  for {set level 0} {$level < $depth && [llength $backward]} {incr level} {
+  while {[llength $backward]} {
     set next {}
     foreach net $backward {
       set driver [$net getFirstOutput]
@@ -174,19 +179,12 @@ proc fix_port_skew {limit_ps reach_um} {
       if {$net eq $own} {
         continue
       }
-      set near 0
+      # the leaf's buffer, not its nearest sink, within reach: the moved
+      # register's wire runs from the buffer
       set sums {}
       set count 0
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        lassign [$iterm getAvgXY] ok sx sy
-        if {abs($sx - $x) + abs($sy - $y) <= $reach_um * $dbu} {
-          set near 1
-        }
-      }
-      if {!$near || [::port_skew::root $net] ne $root} {
+      lassign [[$net getFirstOutput] getAvgXY] ok bx by
+      if {abs($bx - $x) + abs($by - $y) > $reach_um * $dbu || [::port_skew::root $net] ne $root} {
         continue
       }
       foreach iterm [$net getITerms] {

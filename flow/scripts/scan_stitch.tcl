@@ -2,8 +2,23 @@
 # A chain takes an equal share of its clock's flops in a strip from west to
 # east. It runs north through the west half of its strip and back south
 # through the east half, so it starts and ends near its pins on the south
-# edge.
+# edge. Each scan_out is the chain's last output gated by scan_en (one
+# SCAN_OUT_GATE a chain, beside its pin): with scan_en low the port is 0, so
+# it is known from reset on whatever register ends the chain, and it holds
+# still in function mode. Chains ended on data registers that no reset
+# clears, and 20 of 21 scan outputs were unknown after reset with scan_en
+# low (top-eco-6).
 set block [ord::get_db_block]
+set scan_gate_master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
+if {$scan_gate_master eq "NULL"} {
+  error "scan_stitch: no cell $::env(SCAN_OUT_GATE)"
+}
+set scan_en_bterm [$block findBTerm scan_en]
+if {$scan_en_bterm eq "NULL" || [$scan_en_bterm getNet] eq "NULL"} {
+  error "scan_stitch: no scan_en port"
+}
+set scan_en_net [$scan_en_bterm getNet]
+set stitch_core [$block getCoreArea]
 
 # clock port behind a clock pin, through clock gates and buffers
 proc clock_source {iterm} {
@@ -114,10 +129,11 @@ foreach spec $::env(SCAN_CHAINS) {
     }
 
     # the tie, and any buffer after it, that held the output low in the RTL
-    # give way to the last flop
+    # give way to the gate behind the last flop
     set bterm [$block findBTerm scan_out\[$port\]]
     set old [$bterm getNet]
-    set stale [list $old]
+    set port_net $old
+    set stale {}
     while {[llength [$old getITerms]]} {
       if {[llength [$old getITerms]] != 1} {
         error "scan_stitch: scan_out\[$port\] shares its net"
@@ -134,7 +150,16 @@ foreach spec $::env(SCAN_CHAINS) {
         error "scan_stitch: scan_out\[$port\] driven by [$driver getName]"
       }
     }
-    $bterm connect $net
+    set gate [odb::dbInst_create $block $scan_gate_master scan_out_gate_$port]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_en_net
+    [$gate findITerm Y] connect $port_net
+    set box [$bterm getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    $gate setLocation \
+      [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$stitch_core xMin]), [$stitch_core xMax] - 2 * $dbu)}] \
+      [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$stitch_core yMin]), [$stitch_core yMax] - 2 * $dbu)}]
+    $gate setPlacementStatus PLACED
     foreach old $stale {
       if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
         odb::dbNet_destroy $old
@@ -151,3 +176,4 @@ if {[dict size $flops]} {
   error "scan_stitch: no chain for clocks [dict keys $flops]"
 }
 close $report
+global_connect
