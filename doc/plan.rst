@@ -34,17 +34,20 @@ Levels and units
      - placed
      - first estimate
      - first synthesis
+     - planned size
      - macros
    * - ``fie_cluster``
      - 4
      - 21,000
      - 13,682
+     - 13,722
      - 8 ``fakeram7_64x256`` node stores, 4 ``fakeregfile_128x64`` index
        memories
    * - ``fie_engine``
      - 1
      - 17,000
      - 13,758
+     - 15,274
      - 4 ``fakeram7_64x256`` feature buffers, 1 ``fakeregfile_64x64``
        accumulator
 
@@ -54,7 +57,11 @@ about 68,500 cells before scan, clock trees and repair, and 53 macros. A lane
 is about 1,450 cells. At 4 lanes the cluster synthesizes to about 9,800
 cells, further from the estimate, so ``LANES`` stays at 8 and the planned
 sizes above are corrected to the synthesized ones. The figures come from
-the trial-netlist run in runs/.
+the trial-netlist run in runs/. The planned sizes are those of the frozen RTL
+at 8 lanes, as synthesized for layout. The sign-off limits set the size
+figure at twice the first estimates (42,000 and 34,000 cells), so that the
+size check, which allows 1.5 times that figure, bounds the netlist without
+failing on synthesis settings alone.
 
 .. list-table::
    :header-rows: 1
@@ -572,6 +579,16 @@ all sit at the west end, so the top deals those flops again at its clock
 tree stage, by height, into chains that run east through the lower half of
 their share and back west through the upper half, and so start and end near
 their pins.
+
+Each ``scan_out`` is the last output of its chain gated by ``scan_en``, with
+one AND2 beside the pin. With ``scan_en`` low the port is 0, so it is known
+from reset on and holds still in ``func``. The chains end on whatever
+register their order reaches last, mostly data registers that no reset
+clears, and without the gate 20 of the 21 scan outputs stayed unknown after
+reset. The gate was chosen over an order that ends every chain on a cleared
+register because it does not depend on which registers reset clears and
+leaves the stitch free to follow placement. In ``shift`` the gate passes the
+chain, and it adds one gate delay to each ``scan_out`` path.
 
 Clock gating
 ~~~~~~~~~~~~

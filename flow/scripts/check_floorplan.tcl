@@ -121,7 +121,8 @@ verdict macros [expr {$stores_ok && [llength $wrong] == 0}] \
 
 # scan chains
 # Each chain is traced from its scan_in port through SI and QN, across
-# port buffers, to the scan_out port of the same number.
+# port buffers and the scan_en gate on its output, to the scan_out port of
+# the same number.
 proc loads_through_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -129,7 +130,8 @@ proc loads_through_buffers {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    if {[regexp {^BUF} [[$inst getMaster] getName]]
+        || ([regexp {^scan_out_gate_\d+$} [$inst getName]] && [[$iterm getMTerm] getName] eq "A")} {
       set out [$inst findITerm Y]
       if {[$out getNet] ne "NULL"} {
         lappend found {*}[loads_through_buffers [$out getNet]]
