@@ -14,8 +14,7 @@ BLOCK_VIEWS := $(BLOCK_LIBS) $(BLOCK_LIBS:_slow.lib=_fast.lib) $(BLOCK_LIBS:_slo
 CTS_TCL := $(if $(filter file,$(origin CTS_TCL)),$(CTS_TCL),flow/scripts/cts.tcl)
 # A level with partitions counts their registers into the mean clock arrival
 # that its port budgets count from.
-FLAT_MEAN := $(if $(BLOCKS),flow/scripts/flat_mean.tcl)
-CTS_SCRIPTS := $(CTS_TCL) $(if $(filter flow/scripts/cts_top.tcl,$(CTS_TCL)),flow/scripts/port_skew.tcl) flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE) $(FLAT_MEAN)
+CTS_SCRIPTS := $(CTS_TCL) $(if $(filter flow/scripts/cts_top.tcl,$(CTS_TCL)),flow/scripts/port_skew.tcl) flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE)
 BLOCK_CLOCKS := $(foreach b,$(BLOCKS),build/$(b)/reports/final_clock.rpt)
 
 $(STAMPS_DIR)/cts: $(BUILD_DIR)/4_place.odb $(BLOCK_LIBS) FORCE
@@ -26,7 +25,7 @@ $(BUILD_DIR)/5_cts.odb: $(STAMPS_DIR)/cts
 
 # global route with repair, fill, detailed route
 ROUTE_TCL := $(if $(filter file,$(origin ROUTE_TCL)),$(ROUTE_TCL),flow/scripts/route.tcl)
-ROUTE_SCRIPTS := $(ROUTE_TCL) $(if $(filter flow/scripts/route_top.tcl,$(ROUTE_TCL)),flow/scripts/detours.tcl) flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE) $(FLAT_MEAN)
+ROUTE_SCRIPTS := $(ROUTE_TCL) $(if $(filter flow/scripts/route_top.tcl,$(ROUTE_TCL)),flow/scripts/detours.tcl) flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE)
 
 $(STAMPS_DIR)/route: $(BUILD_DIR)/5_cts.odb FORCE
 	$(call update_stamp,$< $(BLOCK_VIEWS) $(ROUTE_SCRIPTS) $(STAGE_COMMON),$(PLATFORM_VARS) $(LEVEL_VARS))
@@ -44,7 +43,7 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS_DIR)/route
 FINISH_REPAIR := $(if $(filter file,$(origin FINISH_REPAIR)),$(FINISH_REPAIR),1)
 export FINISH_REPAIR
 ECO_LEVEL := $(if $(filter 0,$(ECO)),,$(filter 0,$(FINISH_REPAIR)))
-ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/port_skew.tcl flow/scripts/hold_reference.tcl flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE) $(FLAT_MEAN)
+ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/port_skew.tcl flow/scripts/hold_reference.tcl flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE)
 .PHONY: eco
 eco: $(BUILD_DIR)/5_eco.odb
 
@@ -62,7 +61,7 @@ FINISH_BASE := $(if $(ECO_LEVEL),flow/scripts/finish_eco.tcl,flow/scripts/finish
 export FINISH_BASE
 FINISH_TCL := $(if $(BLOCKS),flow/scripts/finish_top.tcl,$(FINISH_BASE))
 FINISH_SCRIPTS := $(FINISH_TCL) $(if $(BLOCKS),$(FINISH_BASE) flow/scripts/vt_swap.tcl flow/scripts/hold_reference.tcl) \
-  $(if $(ECO_LEVEL),flow/scripts/finish.tcl) flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE) $(FLAT_MEAN)
+  $(if $(ECO_LEVEL),flow/scripts/finish.tcl) flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE)
 
 $(STAMPS_DIR)/finish: $(BUILD_DIR)/$(FINISH_INPUT).odb FORCE
 	$(call update_stamp,$< $(BLOCK_VIEWS) $(FINISH_SCRIPTS) $(STAGE_COMMON),$(PLATFORM_VARS) $(LEVEL_VARS))

@@ -1086,9 +1086,6 @@ dict for {inst pins} $memory_clocks {
 }
 
 # constraints after the tree
-# flow/scripts/flat_mean.tcl counts the partitions' registers into the mean
-# clock arrival that the port budgets count from, as sign-off does.
-source flow/scripts/flat_mean.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement

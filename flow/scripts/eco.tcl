@@ -47,10 +47,7 @@ foreach corner $corners {
   read_spef -corner $corner $build/5_route.spef
 }
 # The SDC follows the extracted wires, so that its port budgets count from
-# the register nearest the mean clock arrival with those wires, and
-# flow/scripts/flat_mean.tcl counts the partitions' registers into that
-# mean, as sign-off does.
-source flow/scripts/flat_mean.tcl
+# the register nearest the mean clock arrival with those wires.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 # Hold at the clk input ports counts from sign-off's fast-corner reference

@@ -53,7 +53,4 @@ proc read_spef {args} {
     vt_swap_hold_partitions 14 10
   }
 }
-# flow/scripts/flat_mean.tcl counts the partitions' registers into the mean
-# clock arrival that the SDC's port budgets count from, as sign-off does.
-source flow/scripts/flat_mean.tcl
 source $::env(FINISH_BASE)

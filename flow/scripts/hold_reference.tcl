@@ -1,16 +1,17 @@
 # hold at the clk input ports against sign-off's fast-corner reference (top)
 # The SDC counts port budgets from the register that at_mean_arrival
 # chooses. Sign-off times one corner a session, so at FF its reference is
-# the top register nearest the top registers' mean arrival at FF alone
-# (trunk_feat[326]_reg on top-eco-6), while a session with every corner
-# loaded takes one register for all corners (accumulate_sum[74]_reg there,
-# with flow/scripts/flat_mean.tcl). Sign-off's register was clocked 10.9 ps
-# earlier at FF, so it read in_data[213]'s hold at -1.1 ps where the flow
-# read +9.8 ps. add_hold_reference_margin adds, for the flow only, a
-# minimum input delay on the clk input ports that is that difference plus
+# the top register nearest the top registers' mean arrival at FF alone,
+# while a session with every corner loaded takes one register for all
+# corners. add_hold_reference_margin adds, for the flow only, a minimum
+# input delay on the clk input ports that is the FF difference plus
 # `extra_ps` lower, so that hold repair and threshold swaps see those ports
 # no better than sign-off does. Returns the difference in ps (0 when
-# sign-off's register is not the earlier one).
+# sign-off's register is not the earlier one). On top-eco-6 the difference
+# was 10.9 ps, nearly all of it from a replacement of at_mean_arrival that
+# counted the partitions' registers into the mean; sign-off times the
+# partitions by their Liberty views and counts the top's registers only, so
+# that replacement is gone.
 
 proc add_hold_reference_margin {extra_ps} {
   lassign [::clock_arrival::measure clk] name pins means

@@ -52,10 +52,8 @@ tee -quiet -file $reports/route_global.rpt \
 # arrival, chosen when the SDC is read, so it is read once the global routes
 # give the clock nets their wires: read on the clock-tree database before any
 # wire was estimated, the chosen register arrived 29 ps after the mean at SS
-# (top-route-6's clock-tree database). flow/scripts/flat_mean.tcl counts the
-# partitions' registers into that mean, as sign-off does.
+# (top-route-6's clock-tree database).
 estimate_parasitics -global_routing
-source flow/scripts/flat_mean.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
