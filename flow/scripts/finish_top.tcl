@@ -48,6 +48,11 @@ proc read_spef {args} {
   finish_top_read_spef {*}$args
   incr ::finish_top_spefs
   if {$::finish_top_spefs == 3} {
+    # The base stage reads the SDC before the wires, so its output budgets
+    # counted from a register chosen on unloaded wires, up to 8 ps before
+    # sign-off's at FF (top-eco-6). Read again, every budget counts from
+    # the register that sign-off chooses on extracted wires.
+    read_sdc $::env(SDC_FILE)
     add_hold_reference_margin 1.0
     vt_swap_setup 10 5
     vt_swap_hold_partitions 14 10
