@@ -79,6 +79,53 @@ foreach {check side} {setup max hold min} {
 report_tns -digits 1 > $out/tns.rpt
 report_wns -digits 1 >> $out/tns.rpt
 
+# worst slack at every endpoint
+# An endpoint that no path constrains reads INF. The last line counts the
+# endpoints, so that a reader can tell a complete list from a cut one.
+proc endpoint_slack {pin side} {
+  set slack [get_property $pin slack_$side]
+  if {![string is double -strict $slack] || abs($slack) > 1e20} {
+    return INF
+  }
+  return [format %.4f $slack]
+}
+set endpoints {}
+foreach pin [sta::endpoints] {
+  lappend endpoints [list [get_full_name $pin] $pin]
+}
+set stream [open $out/endpoints.txt w]
+puts $stream "# endpoint setup_slack hold_slack, ps"
+foreach entry [lsort -index 0 $endpoints] {
+  lassign $entry name pin
+  puts $stream "$name [endpoint_slack $pin max] [endpoint_slack $pin min]"
+}
+puts $stream "endpoints [llength $endpoints]"
+close $stream
+
+# worst slack through each port group of each copy
+set stream [open $out/boundary.txt w]
+puts $stream "# copy ports setup_slack hold_slack, ps"
+for {set copy 0} {$copy < 4} {incr copy} {
+  foreach ports {bcast_* rst_n leaf_* scan_in* scan_out*} {
+    set pins [get_pins -quiet u_cluster$copy/$ports]
+    if {![llength $pins]} {
+      error "flat: no pin u_cluster$copy/$ports"
+    }
+    set slacks {}
+    foreach side {max min} {
+      set path [find_timing_paths -through $pins -path_delay $side]
+      if {[llength $path]} {
+        lappend slacks [format %.4f [get_property $path slack]]
+      } else {
+        lappend slacks INF
+      }
+    }
+    puts $stream "u_cluster$copy $ports [llength $pins] [join $slacks { }]"
+  }
+}
+puts $stream "groups 20"
+close $stream
+
 # annotation
 # A driver without loads (an unused macro output, an unread input) has no
 # wire to extract, so it is listed apart and not counted. Loads are counted

@@ -31,6 +31,8 @@ A session passes when setup and hold WNS are at least 0 and no loaded net lacks 
     CLUSTER_NETLIST=build/fie_cluster/6_final.v CLUSTER_SPEF=build/fie_cluster/6_final.spef \
     OUT=build/checks/flat checks/timing/flat.sh
 
+`bus_slack.py OUT` reads the worst setup and hold slack of every endpoint (`endpoints.txt`) and of the paths through each partition port group (`boundary.txt`) from those session folders, and prints them by top-level bus and by port group. It exits 2 when a file is missing or cut short, or a bus matches no endpoint or another count than the RTL gives, and 1 on a negative slack.
+
 ## SLVT share
 
 `slvt.sh` counts the instances of standard cells by threshold flavour in each level and over the chip (the top's cells and four copies of the partition). Taps, fillers and decaps are left out. A share above 32% fails. The inputs are `ENGINE_NETLIST` and `CLUSTER_NETLIST`, or `ENGINE_ODB` and `CLUSTER_ODB`, from which a netlist is written into `OUT` (a temporary folder when unset).
