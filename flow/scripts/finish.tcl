@@ -137,6 +137,21 @@ if {($slews || $caps) && !$repair} {
     }
   }
   puts "finish: $restored of [llength $old_fillers] fillers and decaps put back"
+  # Filler placement works on the rows as the last legalization read them,
+  # so it takes the sites of the fillers put back for empty and fills them
+  # again (369,246 overlaps on the partition, closure build). A legalization
+  # with every cell held reads the rows afresh and moves nothing.
+  set held_all {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held_all $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held_all {
+    $inst setPlacementStatus PLACED
+  }
   set fillers {}
   foreach flavour $::env(VT_TAGS) {
     foreach cell {FILLER FILLERxp5} {
