@@ -158,3 +158,10 @@ ci:
 .PHONY: signoff
 signoff:
 	bash flow/signoff.sh
+
+# hand-off views of both levels for the chip team, from a complete build,
+# each read back and checked (flow/handoff.sh, flow/handoff_check.sh)
+.PHONY: handoff
+handoff:
+	bash flow/handoff.sh
+	bash flow/handoff_check.sh

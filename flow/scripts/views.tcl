@@ -8,7 +8,9 @@ file mkdir $views
 # slow clock to output, which hides hold misses at the top.
 read_db $::env(ABSTRACT_ODB)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach lib [concat $::env(LIB_FILES_[string toupper $corner]) $::env(MACRO_LIBS)] {
+# partitions by their view at the same corner
+set block_views [string map [list _slow.lib _$corner.lib] $::env(BLOCK_LIBS)]
+foreach lib [concat $::env(LIB_FILES_[string toupper $corner]) $::env(MACRO_LIBS) $block_views] {
   read_liberty $lib
 }
 

@@ -1,0 +1,313 @@
+Hand-off views
+==============
+
+``fie_engine`` is placed sixteen times by the chip team, which takes it and
+its partition ``fie_cluster`` as a set of views. Both sets are made from a
+complete, signed-off build by one command, which also reads every view
+back:
+
+.. code-block:: text
+
+   make handoff
+
+It writes ``build/handoff/fie_cluster/`` and ``build/handoff/fie_engine/``
+(``HANDOFF_DIR`` moves them), prints each file with its size, and exits 0
+only when every read-back check passes. It starts no layout stage. It reads
+the build as it stands and stops, naming the file, when an input is missing
+or a tool fails. Session logs are kept in ``build/handoff/work/``. Nothing
+under ``build/handoff`` is committed.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - made from
+   * - ``LEVEL.gds``
+     - layout (the top's holds the partition's layout four times)
+     - ``build/LEVEL/6_final.gds``
+   * - ``LEVEL.lef``
+     - abstract with the outline, the pins, and every layer that the level
+       uses blocked whole
+     - ``make abstract`` for the partition, flow/scripts/abstract.tcl on
+       ``build/fie_engine/6_final.odb`` for the top
+   * - ``LEVEL_CORNER.lib``
+     - timing view at ``slow``, ``fast`` or ``typical``
+     - ``make views`` for the partition, flow/scripts/views.tcl for the top
+   * - ``LEVEL.v``
+     - final netlist without physical cells
+     - ``build/LEVEL/6_final.v``
+   * - ``LEVEL_CORNER.spef``
+     - parasitics
+     - sign-off's extraction, ``build/signoff/LEVEL/parasitics/{SS,FF,TT}.spef``
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - constraints of ``func`` or ``shift`` at a corner, every value resolved
+     - flow/scripts/handoff_sdc.tcl
+   * - ``LEVEL.limits.toml``
+     - the level's limits
+     - ``signoff/LEVEL.limits.toml``
+   * - ``fie_engine_flat.v``
+     - the ``fie_cluster`` module followed by ``fie_engine``, which
+       instantiates it four times (``u_cluster0`` to ``u_cluster3``),
+       hierarchical and not flattened
+     - both levels' ``6_final.v``
+
+Timing views
+~~~~~~~~~~~~
+
+Each view is written by ``write_timing_model`` in an OpenROAD session that
+holds one corner only. With several corners loaded, the fast view would
+take the slow clock-to-output and hide hold misses at the level above. The
+level's SDC is read without ``set_driving_cell``, since
+``write_timing_model`` counts the input driver into every arc from an
+input, the clock's included (about 25 ps). The top is timed with its routed
+wires, each partition by its own view at the same corner. Arcs through the
+SRAM macros rest on their typical-only views and are estimates.
+
+A view holds a setup and a hold value from each input and one
+clock-to-output arc for each output. Three properties of
+``write_timing_model`` matter to the level above:
+
+* The setup and hold values are single numbers, taken with an ideal edge
+  at the pin. They do not follow the slew of the driver outside.
+* The clock-to-output arc is the latest path. The netlist's earliest
+  clock-to-output is shorter by up to the figures in the results below, so
+  a hold check on a path from these outputs reads that much too well.
+* The clock-to-output table is indexed by the load outside the level and
+  leaves out the level's own wire to the pin. On the top's ``score_``
+  outputs, whose wires carry up to 5.3 fF, the view reads up to 3.8 ps early.
+
+Parasitics
+~~~~~~~~~~
+
+The SPEF files are sign-off's extraction of the final database. They are
+taken only when sign-off's copies of the database and the netlist are byte
+for byte the level's ``6_final.odb`` and ``6_final.v``. The kit's
+extraction rules hold a single process corner, so the three files carry the
+same wires, and the corners differ in their cells only. ``make handoff``
+prints whether the three files agree apart from their header date. These are
+the parasitics that sign-off and the project's flat timing check time with.
+The flow's ``6_final.spef`` is the same extraction.
+
+Constraints
+~~~~~~~~~~~
+
+Each SDC is written by ``write_sdc`` in an OpenROAD session that reads the
+final database, one corner's Liberty, that corner's SPEF and then the
+project's SDC, with ``SIGNOFF_MODE`` set and the clock tree built. A plain
+OpenSTA session reads it without the project's scripts or sign-off's
+helpers. Times are in ps and capacitances in fF. The first line sets these
+units, which ``write_sdc`` leaves out.
+
+The port budgets count from the register nearest the registers' mean clock
+arrival, which the SDC finds when it is read. Sign-off reads the SDC one
+corner a session, and the register differs from corner to corner (on
+top-eco-6, ``bcast_feat[1136]_reg`` at SS, ``load_data[212]_reg`` at FF and
+``u_s1_2.load_en_in_reg`` at TT), so each mode has one file per corner.
+
+The constraint sessions and their read-back read the kit's Liberty as
+sign-off does. Sign-off keeps its own copies of the SEQ files, whose clock
+gates have their CLK to GCLK arcs without a ``when`` condition, and these
+copies are read wherever sign-off left one in
+``build/signoff/LEVEL/liberty``. With the kit's files as they stand, OpenSTA
+passes no clock through a gate whose SE is held by case analysis, so in
+shift the registers behind the gates go untimed (on top-eco-6, 3,072 fewer
+registers reached the top's mean clock arrival in shift than in func). With
+the kit's files, setup of ``fie_cluster`` in shift at SS read 9,287.3 ps
+against sign-off's 9,204.7 ps (cluster-route-5), and hold of the top in
+shift at TT read 17.6 ps against 13.4 ps (top-eco-6). Function mode is the
+same with either.
+
+Read-back checks
+----------------
+
+flow/handoff_check.sh runs after the views are written, or on its own on a
+hand-off folder (``HANDOFF_DIR``). Every tool session has its own log in
+``build/handoff/work/check/`` and a time limit (``HANDOFF_TIMEOUT``, 1,200 s).
+The tables also go to ``build/handoff/check.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - method
+     - passes when
+   * - abstract and layout
+     - OpenROAD reads ``LEVEL.lef`` beside the final database, and KLayout
+       reads ``LEVEL.gds``.
+     - The LEF's size and pins (names, count and layers) are the die's. The
+       GDS has one top cell, named for the level, whose box lies within
+       0.02 um of the die. The top's GDS holds four ``fie_cluster`` copies.
+   * - joined netlist
+     - OpenSTA links ``fie_engine_flat.v``.
+     - Four hierarchical ``fie_cluster`` copies have the same cell count.
+   * - Liberty
+     - OpenSTA times the level's netlist with the corner's SPEF, and the
+       view alone in a wrapper with the level's ports.
+     - Every setup, hold and clock-to-output arc of the compared ports
+       agrees within 5 ps (``HANDOFF_TOLERANCE``).
+   * - constraints
+     - Plain OpenSTA reads each SDC after the netlist, the corner's Liberty
+       and SPEF.
+     - ``read_sdc`` raises no warning or error. Setup and hold WNS equal the
+       writing session's, and sign-off's to 0.0015 ps. The reference
+       registers are those of sign-off's own constraints at the mode and
+       corner.
+
+Both sides of the Liberty check are timed as ``write_timing_model`` times:
+``clk`` at 1,000 ps and ``ring_clk`` at 10 ns, propagated, without
+uncertainty or derate, ``scan_en`` at 0, and the compared ports at an input
+or output delay of 0 against ``clk`` with 5 fF on the outputs. An arc is
+read from the port's slack. The ports compared are the ``bcast_`` inputs
+and ``leaf_`` outputs of ``fie_cluster`` and the ``in_`` and ``score_``
+ports of ``fie_engine``. Ring, scan and reset ports are left out, since
+their clock or exceptions keep them from this comparison. The early
+clock-to-output is listed against the view's one arc and not held to the
+tolerance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exit status
+     - meaning
+   * - 0
+     - every check passes
+   * - 1
+     - a view fails its check
+   * - 2
+     - a check could not run (missing tool or file, crash, time-out,
+       unparsed result)
+
+Results on the signed-off build
+-------------------------------
+
+The scripts ran directly on the signed-off build in ``build/``
+(fie_cluster run cluster-route-5, fie_engine run top-eco-6), with the
+variables ``make handoff`` passes, writing to a scratch folder on 2 threads:
+
+.. code-block:: text
+
+   HANDOFF_DIR=SCRATCH NUM_THREADS=2 bash flow/handoff.sh
+   HANDOFF_DIR=SCRATCH NUM_THREADS=2 bash flow/handoff_check.sh
+
+Each took about 4 minutes. The first printed 33 files, and both SPEF sets
+were one extraction at all three corners. The check's output follows, all
+from the cluster-route-5 and top-eco-6 builds (arcs through the SRAMs are
+estimates). On another build, ``make handoff`` prints the same tables and
+keeps them in ``build/handoff/check.txt``, which replaces the block below.
+
+
+.. code-block:: text
+
+   level        die (um)           LEF (um)           GDS box (um)       pins  LEF pins  differing  GDS top      verdict
+   fie_cluster  148.608 x 192.240  148.608 x 192.240  148.608 x 192.240  571   571       0          fie_cluster  PASS
+   fie_engine   765.018 x 235.980  765.018 x 235.980  765.018 x 235.980  379   379       0          fie_engine   PASS
+
+   fie_cluster pins by layer: M3 284 M5 285 M6 2
+   fie_cluster LEF obstructions: LVTN LVTP M1 M2 M3 M4 M5 M6 RVTN RVTP
+   fie_engine pins by layer: M5 41 M6 326 M7 10 M9 2
+   fie_engine LEF obstructions: LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 RVTN RVTP SLVTN SLVTP
+   fie_engine GDS copies: fie_cluster 4
+   fie_engine_flat.v: top 29594 cells, 4 copies of fie_cluster with 18555 cells each, PASS
+
+   Liberty against the netlist with the same corner's parasitics, tolerance 5.0 ps
+   level        corner   arc               ports  worst diff  at port              view      netlist   verdict
+   fie_cluster  slow     setup             538    -0.000      bcast_feat[478]      -58.85    -58.85    PASS
+   fie_cluster  slow     hold              538    +0.000      bcast_feat[511]      87.53     87.53     PASS
+   fie_cluster  slow     clock to output   20     -0.612      leaf_sum[1]          354.69    355.30    PASS
+   fie_cluster  slow     early clk to out  20     +12.936     leaf_sum[17]         374.21    361.27    listed
+   fie_cluster  fast     setup             538    +0.000      bcast_feat[497]      -57.99    -57.99    PASS
+   fie_cluster  fast     hold              538    +0.000      bcast_feat_valid     76.26     76.25     PASS
+   fie_cluster  fast     clock to output   20     -0.641      leaf_sum[1]          202.20    202.84    PASS
+   fie_cluster  fast     early clk to out  20     +6.475      leaf_sum[17]         212.83    206.35    listed
+   fie_cluster  typical  setup             538    -0.000      bcast_feat[134]      -34.17    -34.17    PASS
+   fie_cluster  typical  hold              538    +0.000      bcast_feat[497]      86.00     86.00     PASS
+   fie_cluster  typical  clock to output   20     -0.590      leaf_sum[1]          257.21    257.80    PASS
+   fie_cluster  typical  early clk to out  20     +8.848      leaf_sum[17]         272.59    263.74    listed
+   fie_engine   slow     setup             276    +0.000      in_data[76]          -300.03   -300.03   PASS
+   fie_engine   slow     hold              276    +0.000      in_data[144]         348.10    348.10    PASS
+   fie_engine   slow     clock to output   50     -3.228      score_value[31]      662.04    665.27    PASS
+   fie_engine   slow     early clk to out  50     +23.393     score_valid          734.46    711.06    listed
+   fie_engine   fast     setup             276    +0.001      in_data[147]         -220.51   -220.51   PASS
+   fie_engine   fast     hold              276    +0.000      in_data[218]         258.75    258.75    PASS
+   fie_engine   fast     clock to output   50     -3.828      score_value[29]      418.43    422.25    PASS
+   fie_engine   fast     early clk to out  50     +12.700     score_valid          456.32    443.62    listed
+   fie_engine   typical  setup             276    +0.000      in_data[61]          -270.04   -270.04   PASS
+   fie_engine   typical  hold              276    +0.000      in_data[251]         309.97    309.97    PASS
+   fie_engine   typical  clock to output   50     -3.377      score_value[29]      505.92    509.30    PASS
+   fie_engine   typical  early clk to out  50     +16.556     score_valid          558.83    542.27    listed
+
+   written constraints read back in plain sta against the netlist and the corner's parasitics, WNS against sign-off's
+   level        mode   corner   setup WNS   hold WNS    as written         sign-off           messages  references  verdict
+   fie_cluster  func   slow     204.7481    44.8581     204.7481 44.8581   204.7480 44.8580   0         same        PASS
+   fie_cluster  func   fast     443.3865    13.5719     443.3865 13.5719   443.3860 13.5720   0         same        PASS
+   fie_cluster  func   typical  394.5990    32.2283     394.5990 32.2283   394.5990 32.2280   0         same        PASS
+   fie_cluster  shift  slow     9204.7481   44.8581     9204.7481 44.8581  9204.7480 44.8580  0         same        PASS
+   fie_cluster  shift  fast     9443.3866   13.5719     9443.3866 13.5719  9443.3870 13.5720  0         same        PASS
+   fie_cluster  shift  typical  9394.5989   32.2283     9394.5989 32.2283  9394.5990 32.2280  0         same        PASS
+   fie_engine   func   slow     9.0663      17.1107     9.0663 17.1107     9.0660 17.1110     0         same        PASS
+   fie_engine   func   fast     136.2223    2.8947      136.2223 2.8947    136.2220 2.8950    0         same        PASS
+   fie_engine   func   typical  101.3718    13.3693     101.3718 13.3693   101.3720 13.3690   0         same        PASS
+   fie_engine   shift  slow     391.6844    17.1107     391.6844 17.1107   391.6840 17.1110   0         same        PASS
+   fie_engine   shift  fast     608.7276    2.8947      608.7276 2.8947    608.7280 2.8950    0         same        PASS
+   fie_engine   shift  typical  526.3366    13.3693     526.3366 13.3693   526.3370 13.3690   0         same        PASS
+   handoff check: PASS
+
+In the Liberty table an arc is in ps: setup and hold at an input, the late
+and early clock-to-output at an output. The difference is the view's
+figure less the netlist's. Every input arc of both levels agrees to
+0.001 ps. The partition's late clock-to-output agrees to 0.7 ps and the
+top's to 3.9 ps. The top's difference is the output wire that the view
+leaves out.
+The view's early clock-to-output is later than the netlist's by up to
+12.9 ps on the partition and 23.4 ps on the top, both at SS.
+
+Faults
+~~~~~~
+
+The check ran once on a copy of the hand-off folder with three bad
+inputs, and failed with status 1 on exactly these items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - expected failure
+     - seen
+   * - ``fie_engine_slow.lib`` replaced by ``fie_engine_fast.lib``, a view
+       from another corner
+     - the top's Liberty rows at slow
+     - setup +152.0 ps (``in_data[253]``), hold -165.9 ps, clock to output
+       -297.8 ps (``in_ready``), all FAIL; every other Liberty row passed
+   * - ``fie_cluster_func_slow.sdc`` with a false path from a pin that does
+       not exist
+     - that file's read-back
+     - 2 messages (Warning 363, pin not found, and Warning 471, no valid
+       objects for ``-from``), FAIL; the other 11 files passed
+   * - ``fie_engine.lef`` without its ``score_ready`` pin
+     - the top's abstract row
+     - 378 LEF pins against 379, ``score_ready`` differing, FAIL
+
+The check stopped at once with status 2, naming the file, on a hand-off
+folder without ``fie_cluster.gds``. flow/handoff.sh, run on a copy of the
+build without ``build/fie_cluster/views/fie_cluster_fast.lib``, stopped
+with status 1 before writing anything, naming that file. With sign-off's SS
+parasitics of ``fie_cluster`` replaced by a broken file, it stopped at the
+first constraint session with status 1 and named that session's log, which
+holds the SPEF's syntax error.
+
+Not run or not checked
+----------------------
+
+* ``make handoff`` itself was not run in this checkout. The scripts ran
+  directly, with the variables that the target passes. ``make -n handoff``
+  shows the two scripts and nothing else. The target has no prerequisites,
+  so it never starts a stage, whatever the state of the stamps.
+* The LEF's obstruction layers are listed, not compared with the wires.
+* The early clock-to-output is listed and held to no limit.
+* The joined netlist is linked, not timed. Flat timing across both levels
+  is the project's own check (checks/timing/flat.sh).
+* Ring, scan and reset ports are not in the Liberty comparison.
