@@ -66,13 +66,81 @@ OUT=$(realpath "$OUT")
 # every session reads one copy of the SDC, in case it changes during the run
 cp "$SDC" "$OUT/fie_engine.sdc" || die "cannot copy $SDC"
 SDC=$OUT/fie_engine.sdc
+
+# run-time copies of the SEQ Liberty files
+# OpenSTA passes no clock edge through an ICG cell whose CLK->GCLK arc has a
+# when condition once SE is held by case analysis, so in shift most registers
+# went untimed. The copies drop that condition from the arc, as sign-off's own
+# run-time copies do, and the check stops when the kit's file no longer has it.
+mkdir -p "$OUT/liberty" || die "cannot make $OUT/liberty"
+ungate='
+function release(i) {
+  for (i = 1; i <= held; i++)
+    if (i != drop)
+      print buffer[i]
+  held = 0
+}
+
+{
+  text = $0
+  opens = gsub(/\{/, "", text)
+  closes = gsub(/\}/, "", text)
+}
+
+depth == 1 && /^[ \t]*cell[ \t]*\(/ {
+  gate = /\([ \t]*ICG/
+  cells += gate
+}
+gate && depth == 2 && /^[ \t]*pin[ \t]*\([ \t]*GCLK[ \t]*\)/ { output = 1 }
+output && depth == 3 && /^[ \t]*timing[ \t]*\(/ { arc = 1; drop = 0; clock = 0 }
+
+arc {
+  buffer[++held] = $0
+  if ($0 ~ /^[ \t]*related_pin[ \t]*:[ \t]*"CLK"[ \t]*;/)
+    clock = 1
+  if ($0 ~ /^[ \t]*when[ \t]*:[ \t]*"\(ENA\) \+ \(!ENA \* SE\)"[ \t]*;[ \t]*$/)
+    drop = held
+}
+!arc { print }
+
+{ depth += opens - closes }
+arc && depth == 3 {
+  if (clock && drop)
+    dropped++
+  else
+    drop = 0
+  release()
+  arc = 0
+}
+output && depth == 2 { output = 0 }
+gate && depth == 1 { gate = 0 }
+
+END { print cells + 0, dropped + 0 > counts }
+'
+
 sessions=()
 for corner in slow fast; do
   libs=$(libraries "${corner^^}")
   [[ -n $libs ]] || die "no Liberty list for $corner from flow/platform.mk"
+  session_libs=""
+  gated=0
   for lib in $libs; do
     [[ -s $lib ]] || die "missing Liberty $lib"
+    if [[ $(basename "$lib") == *_SEQ_* ]]; then
+      copy=$OUT/liberty/$(basename "$lib")
+      awk -v counts="$copy.counts" "$ungate" "$lib" > "$copy" || die "cannot write $copy"
+      read -r cells dropped < "$copy.counts" || die "no counts from $copy"
+      changed=$(diff "$lib" "$copy" | grep -c '^[<>]')
+      if ((cells == 0 || dropped != cells || changed != cells)); then
+        die "$lib has $cells ICG cells and $dropped CLK->GCLK arcs with when \"(ENA) + (!ENA * SE)\" ($changed lines changed), expected one arc per cell, so the clock gates cannot be opened for shift"
+      fi
+      lib=$copy
+      gated=$((gated + cells))
+    fi
+    session_libs+="$lib "
   done
+  ((gated > 0)) || die "no SEQ Liberty file with ICG cells for $corner from flow/platform.mk"
+  libs=$session_libs
   engine_spef=$(spef_of ENGINE $corner) || exit 2
   cluster_spef=$(spef_of CLUSTER $corner) || exit 2
   for mode in func shift; do
