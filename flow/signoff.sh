@@ -28,18 +28,32 @@ step() {
   fi
 }
 
-# layout
-step "fie_cluster layout" make gds check LEVEL=fie_cluster NUM_THREADS="$cluster_threads"
-step "fie_engine layout" make gds LEVEL=fie_engine NUM_THREADS="$engine_threads"
-
-# sign-off, the partition first, since the top's levels check reads its run;
-# each run renews its rows of runs/signoff.csv (SIGNOFF_RECORD=0 leaves
-# them as committed, and the record check then compares against them)
+# each sign-off run renews its rows of runs/signoff.csv (SIGNOFF_RECORD=0
+# leaves them as committed, and the record check then compares against them)
 record=()
 if [ "${SIGNOFF_RECORD:-1}" != 0 ]; then
   record=(--record)
 fi
-step "fie_cluster signoff" signoff run signoff/fie_cluster.toml -j "$jobs" "${record[@]}"
+
+# layout; the partition's sign-off runs beside the top's layout, on
+# CLUSTER_SIGNOFF_JOBS jobs, since the top reads only the partition's views
+# and the top's sign-off reads the partition's run only at its levels check
+step "fie_cluster layout" make gds check LEVEL=fie_cluster NUM_THREADS="$cluster_threads"
+cluster_log=build/signoff/fie_cluster_signoff.log
+signoff run signoff/fie_cluster.toml -j "${CLUSTER_SIGNOFF_JOBS:-2}" "${record[@]}" \
+  > "$cluster_log" 2>&1 &
+cluster_pid=$!
+step "fie_engine layout" make gds LEVEL=fie_engine NUM_THREADS="$engine_threads"
+echo "== fie_cluster signoff (log $cluster_log)"
+wait "$cluster_pid"
+cluster_rc=$?
+tail -n 5 "$cluster_log"
+if [ "$cluster_rc" -eq 0 ]; then
+  echo "pass  fie_cluster signoff" >> "$results"
+else
+  echo "FAIL  fie_cluster signoff" >> "$results"
+  failed=$((failed + 1))
+fi
 step "fie_engine signoff" signoff run signoff/fie_engine.toml -j "$jobs" "${record[@]}"
 
 # own checks on the signed-off netlists and parasitics
