@@ -13,15 +13,16 @@ source flow/scripts/port_skew.tcl
 #   1. clock sinks whose slew at typical is over `slew_ps`, and port
 #      registers more than `skew_ps` off the mean at some corner, move to a
 #      leaf of the same root whose buffer stands within `reach_um`;
-#   2. hold is repaired with `hold_ps` to spare;
-#   3. only the new and moved cells are legalized, every signal and clock
+#   2. nets over the slew or capacitance limit are repaired, then setup;
+#   3. hold is repaired with `hold_ps` to spare;
+#   4. only the new and moved cells are legalized, every signal and clock
 #      wire is taken off, and the router routes the whole top again on the
 #      routing stage's global routes (those of changed nets renewed).
 # The whole route again, because incremental detailed routes of this top
 # stalled: 1,355 markers after top-eco-5, and 274 after a 12-buffer hold
 # ECO on top-route-12 that hit DRT-1231 on a pin it had not touched.
-# Setup is left to the final stage's threshold swaps, on this stage's
-# extraction.
+# The last setup misses are left to the final stage's threshold swaps, on
+# this stage's extraction.
 set slew_ps 54.0
 set skew_ps 42.0
 set reach_um 25.0
@@ -325,12 +326,23 @@ dict for {pin reason} $work {
 }
 puts "eco: $clock_moves clock sinks moved"
 
-# 2. hold
+# 2. slew, capacitance and setup
+# The routing stage repairs on global routes, and the legalization after its
+# last slew repair can still leave a net over the limit: on the closure
+# build wire25534/A read 568 ps of slew at SS there (limit 320), and 100 or
+# so entry registers behind it -134.4 ps of setup. Nets over the limit are
+# repaired here on the extracted wires, then setup, ahead of hold.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+report_corners $reports/eco_setup.rpt
+puts [exec cat $reports/eco_setup.rpt]
+
+# 3. hold
 repair_timing -hold -hold_margin $hold_ps
 report_corners $reports/eco_repaired.rpt
 puts [exec cat $reports/eco_repaired.rpt]
 
-# 3. placement of new and resized cells
+# 4. placement of new and resized cells
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -340,12 +352,32 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set placed_at {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] isCore]} {
+    dict set placed_at $inst [$inst getLocation]
+  }
+}
 if {[catch {detailed_placement} message]} {
   puts "eco: $message, again with a reach of 100 um"
   detailed_placement -max_displacement {100 100}
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+# a new cell that legalization moves far lengthens its nets after their repair
+set displaced {}
+dict for {inst location} $placed_at {
+  lassign $location x0 y0
+  lassign [$inst getLocation] x1 y1
+  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  if {$distance > 10.0} {
+    lappend displaced [list [$inst getName] $distance]
+  }
+}
+puts "eco: [llength $displaced] new or resized cells moved over 10 um in legalization"
+foreach row [lrange [lsort -real -decreasing -index 1 $displaced] 0 9] {
+  puts [format "eco:   %s %.1f um" {*}$row]
 }
 set changed_cells 0
 foreach inst [$block getInsts] {
@@ -416,7 +448,7 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# 4. detailed route of the whole top on the global routes
+# 5. detailed route of the whole top on the global routes
 set cleared 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
