@@ -344,3 +344,33 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0
      - 0 router markers after 7 passes; drc pass
      - 180,529 die
+   * - cluster-closure-1
+     - fresh clone of 2d888f4, 12 threads, from an empty build
+     - ``fie_cluster``
+     - GDS, views, floorplan check pass; a ``--release`` run failed only its record check against cluster-route-5's rows (27 passed); the machine stopped before its ``--record`` run ended (runs/ninth-layout.rst)
+     - +234.0 (final stage, extracted)
+     - 0
+     - +13.6 (FF, final stage)
+     - 0
+     - 0 (router)
+     - 28,561 die
+   * - top-closure-1
+     - fresh clone of 2d888f4, 14 threads, on cluster-closure-1
+     - ``fie_engine``
+     - routing stage, stopped after repair on global routes: the ``in_data[249]`` detour chain (runs/ninth-layout.rst)
+     - -218.6 (tree); -174.7 (global routes, after repair)
+     - -3,006.2 (tree)
+     - -14.2 (FF, global routes)
+     - not reached
+     - not routed
+     - 180,529 die
+   * - top-closure-2
+     - the same clone moved to 152a985, 14 threads, from the routing stage, on cluster-closure-1
+     - ``fie_engine``
+     - routing stage under way when the machine stopped; no figure kept beyond the detour pass (135 chain buffers moved, worst 217 um)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not routed
+     - 180,529 die

@@ -327,11 +327,11 @@ dict for {pin reason} $work {
 puts "eco: $clock_moves clock sinks moved"
 
 # 2. slew, capacitance and setup
-# The routing stage repairs on global routes, and the legalization after its
-# last slew repair can still leave a net over the limit: on the closure
-# build wire25534/A read 568 ps of slew at SS there (limit 320), and 100 or
-# so entry registers behind it -134.4 ps of setup. Nets over the limit are
-# repaired here on the extracted wires, then setup, ahead of hold.
+# The routing stage repairs on global routes, whose estimate can be far off
+# after its last legalization: on the closure build it read 568 ps of slew
+# at wire25534/A and -134.4 ps of setup at SS, and its extraction none over
+# the limit and -18.4 ps at error_set[0]_reg. Slew, capacitance and then
+# setup are repaired here on the extracted wires, ahead of hold.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 report_corners $reports/eco_setup.rpt
