@@ -331,8 +331,11 @@ puts "eco: $clock_moves clock sinks moved"
 # after its last legalization: on the closure build it read 568 ps of slew
 # at wire25534/A and -134.4 ps of setup at SS, and its extraction none over
 # the limit and -18.4 ps at error_set[0]_reg. Slew, capacitance and then
-# setup are repaired here on the extracted wires, ahead of hold.
-repair_design -slew_margin 10 -cap_margin 10
+# setup are repaired here on the extracted wires, ahead of hold. The margin
+# is 25%, because the route after this stage moves wires: with 10% here,
+# bcast_feat[256]_reg/D read 340.5 ps at SS on the new route (limit 320),
+# behind a BUFx2 driving 133 um (top-closure-3).
+repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 report_corners $reports/eco_setup.rpt
 puts [exec cat $reports/eco_setup.rpt]

@@ -28,9 +28,10 @@ proc read_db {args} {
 }
 # setup repair by threshold flavour (flow/scripts/vt_swap.tcl)
 # Once the final stage has read the routing stage's extraction at every
-# corner, the cells of paths that miss 10 ps of setup at SS go to their SL
+# corner, the cells of paths that miss 10 ps of setup at SS go to a faster
 # flavour, which needs neither placement nor routing, and swaps that would
-# take a hold check at FF below 5 ps are taken back. On top-route-9's final
+# take a hold check at FF below 5 ps are taken back. Pins over the slew
+# limit then get a faster driver the same way (vt_swap_slew). On top-route-9's final
 # database 295 cells so took setup at SS from -56.6 ps to +0.5 ps (scratch
 # run), hold at FF unchanged. The clk input ports' hold counts from
 # sign-off's fast-corner reference first (flow/scripts/hold_reference.tcl):
@@ -56,6 +57,7 @@ proc read_spef {args} {
     add_hold_reference_margin 1.0
     vt_swap_setup 10 5
     vt_swap_hold_partitions 14 10
+    vt_swap_slew
   }
 }
 source $::env(FINISH_BASE)

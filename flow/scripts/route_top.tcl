@@ -58,20 +58,22 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # hold margin at the input ports (flow only)
-# Hold from the in_ ports reads about 20 ps worse extracted than on global
+# Hold from the in_ ports read about 20 ps worse in sign-off than on global
 # routes: top-route-9 had +7.7 ps at FF on global routes after repair, and
-# its sign-off -13.1 ps at FF and -9.6 ps at SS on in_tag[5] into
-# u_ingest.entry_tag[5]_reg, whose clock came about 30 ps after the mean
-# that the port budgets count from. For the repairs on global routes the
-# in_ ports get a second minimum input delay of -22 ps against the same
-# reference pin (chosen again before anything moves, so the SDC's own), so
-# that hold repair leaves them 22 ps more. OpenSTA keeps both delays and
-# cannot take one back, so the routing stage's own hold figures below
-# include this margin on the in_ paths; the final stage and sign-off read
-# the SDC as written.
+# its sign-off -13.1 ps at FF on in_tag[5] into u_ingest.entry_tag[5]_reg.
+# About 11 ps of that came from the flow's reference register, which then
+# sat that much later than sign-off's; the budgets now count from sign-off's
+# own. For the repairs on global routes the in_ ports get a second minimum
+# input delay of -11 ps against the same reference pin, so that hold repair
+# leaves them 11 ps more. With 22 ps the in_ paths into u_ingest.entry_data
+# carried up to six hold buffers, and ended with +2.8 ps of setup at SS and
+# +2.4 ps of hold at FF between them (top-closure-3, final stage on its ECO
+# database). OpenSTA keeps both delays and cannot take one back, so the
+# routing stage's own hold figures below include this margin on the in_
+# paths; the final stage and sign-off read the SDC as written.
 set input_ports [get_ports {in_valid in_data* in_kind in_tag* in_last}]
-set_input_delay {*}[at_mean_arrival clk] -min -22 -add_delay $input_ports
-puts "route: a minimum input delay of -22 ps added at [llength $input_ports] in_ ports for repair"
+set_input_delay {*}[at_mean_arrival clk] -min -11 -add_delay $input_ports
+puts "route: a minimum input delay of -11 ps added at [llength $input_ports] in_ ports for repair"
 
 # repair on global routes
 # scan_en is released for repair, as after the tree. Hold gets 15 ps here,

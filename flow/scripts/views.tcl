@@ -35,6 +35,13 @@ if {$routed} {
   set ::clock_tree_built 1
 }
 read_sdc $sdc
+# The level above reads one view in both modes, so scan_en is left free:
+# held at 0, each scan_out, gated by scan_en, was a constant and the view
+# gave it no arc, and the top's sign-off found the partitions' 16 scan_out
+# ports unconstrained, and unlisted crossings into them (top-closure-3).
+if {[llength [get_ports -quiet scan_en]]} {
+  unset_case_analysis [get_ports scan_en]
+}
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

@@ -8,10 +8,13 @@
 # database). A cell of the ASAP7 library has the same outline and pins in
 # each of its threshold flavours (L, R, SL), so a swap needs neither
 # placement nor routing. vt_swap_setup swaps the cells of every path that
-# misses `target_ps` of setup at the slow corner to their SL flavour, a
-# round at a time, and takes back any swap that leaves a hold check at the
-# fast corner below `hold_floor_ps` that was above it before. Returns the
-# number of cells swapped.
+# misses `target_ps` of setup at the slow corner to their next faster
+# flavour (R to L, L to SL), a round at a time, and takes back any swap that
+# leaves a hold check at the fast corner below `hold_floor_ps` that was
+# above it before. One flavour a round, because a path of hold buffers (R)
+# taken straight to SL lost its hold and was taken back whole, round after
+# round: on top-closure-3 in_data[82] into u_ingest.entry_data[82]_reg
+# stayed at -6.8 ps at SS. Returns the number of cells swapped.
 
 namespace eval ::vt_swap {}
 
@@ -20,6 +23,10 @@ proc ::vt_swap::flavour_of {master_name} {
     return [list $base $flavour]
   }
   return {}
+}
+
+proc ::vt_swap::faster {flavour} {
+  return [dict get {R L L SL SL {}} $flavour]
 }
 
 proc ::vt_swap::hold_wns {} {
@@ -41,7 +48,9 @@ proc vt_swap_setup {target_ps hold_floor_ps {rounds 8}} {
     }
     set hold_before [::vt_swap::hold_wns]
     set candidates {}
-    set slack_max [sta::time_ui_sta $target_ps]
+    # find_timing_paths takes its slack bound in the SDC's unit (ps), and
+    # converts it itself
+    set slack_max $target_ps
     foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 500 \
         -endpoint_path_count 1 -slack_max $slack_max] {
       foreach pin [[$end path] pins] {
@@ -60,7 +69,7 @@ proc vt_swap_setup {target_ps hold_floor_ps {rounds 8}} {
         if {![llength $parts] || [lindex $parts 1] eq "SL"} {
           continue
         }
-        set master [$db findMaster [lindex $parts 0]SL]
+        set master [$db findMaster [lindex $parts 0][::vt_swap::faster [lindex $parts 1]]]
         if {$master eq "NULL"} {
           continue
         }
@@ -80,7 +89,7 @@ proc vt_swap_setup {target_ps hold_floor_ps {rounds 8}} {
     set taken_back 0
     if {$hold_after < $hold_floor_ps && $hold_after < $hold_before} {
       foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 500 \
-          -endpoint_path_count 1 -slack_max [sta::time_ui_sta $hold_floor_ps]] {
+          -endpoint_path_count 1 -slack_max $hold_floor_ps] {
         foreach pin [[$end path] pins] {
           if {[$pin is_top_level_port]} {
             continue
@@ -102,10 +111,10 @@ proc vt_swap_setup {target_ps hold_floor_ps {rounds 8}} {
         dict set swapped $name 1
       }
     }
-    puts [format "vt swap: round %d, %d cells to SL, %d taken back for hold; setup wns %.1f ps at SS, hold wns %.1f ps at FF" \
+    puts [format "vt swap: round %d, %d cells one flavour faster, %d taken back for hold; setup wns %.1f ps at SS, hold wns %.1f ps at FF" \
       $round [dict size $candidates] $taken_back [::vt_swap::setup_wns] [::vt_swap::hold_wns]]
   }
-  puts "vt swap: [dict size $swapped] cells swapped to SL"
+  puts "vt swap: [dict size $swapped] cells swapped to a faster flavour"
   return [dict size $swapped]
 }
 
@@ -172,7 +181,7 @@ proc vt_swap_hold_partitions {floor_ps setup_target_ps} {
   set setup_after [::vt_swap::setup_wns]
   if {$setup_after < $setup_target_ps && $setup_after < $setup_before} {
     foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 500 \
-        -endpoint_path_count 1 -slack_max [sta::time_ui_sta $setup_target_ps]] {
+        -endpoint_path_count 1 -slack_max $setup_target_ps] {
       foreach path_pin [[$end path] pins] {
         if {[$path_pin is_top_level_port]} {
           continue
@@ -192,4 +201,57 @@ proc vt_swap_hold_partitions {floor_ps setup_target_ps} {
   puts [format "vt swap: %d partition inputs under %.1f ps of hold at FF, %d cells to R, %d taken back for setup; setup wns %.1f ps at SS, hold wns %.1f ps at FF" \
     $endpoints $floor_ps [dict size $candidates] $taken_back [::vt_swap::setup_wns] [::vt_swap::hold_wns]]
   return $swapped
+}
+
+# slew by threshold voltage (top only)
+# The top keeps its routed wires in the final stage, so a pin over the slew
+# limit on the ECO stage's extraction is mended by taking its net's driver
+# to a faster flavour, one flavour a round: on top-closure-3
+# bcast_feat[256]_reg/D read 340.5 ps at SS (limit 320). Returns the number
+# of pins still over the limit.
+proc vt_swap_slew {{rounds 2}} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set count [sta::max_slew_violation_count]
+    if {!$count} {
+      break
+    }
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set drivers {}
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    set swapped 0
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set parts [::vt_swap::flavour_of [[$inst getMaster] getName]]
+      if {![llength $parts] || [lindex $parts 1] eq "SL"} {
+        continue
+      }
+      set master [$db findMaster [lindex $parts 0][::vt_swap::faster [lindex $parts 1]]]
+      if {$master ne "NULL"} {
+        $inst swapMaster $master
+        incr swapped
+      }
+    }
+    puts [format "vt swap: slew round %d, %d pins over the limit, %d drivers one flavour faster, %d over after; setup wns %.1f ps at SS, hold wns %.1f ps at FF" \
+      $round $count $swapped [sta::max_slew_violation_count] [::vt_swap::setup_wns] [::vt_swap::hold_wns]]
+    if {!$swapped} {
+      break
+    }
+  }
+  return [sta::max_slew_violation_count]
 }
