@@ -90,3 +90,24 @@ $(REPORTS_DIR)/final.png: $(BUILD_DIR)/6_final.odb flow/scripts/save_final_image
 	@rm -f $@
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -gui flow/scripts/save_final_image.tcl \
 	  > $(LOGS_DIR)/6_final_image.log 2>&1 && test -s $@
+
+# the flow's own reckoning of the final database (its extraction, every
+# corner in one session, as in the final stage) beside sign-off's figures of
+# the same build, per mode and corner (flow/scripts/flow_figures.tcl,
+# flow/flow_vs_signoff.py); needs the level's sign-off run in
+# build/signoff/$(LEVEL)
+FIGURES_SIGNOFF ?= build/signoff/$(LEVEL)
+.PHONY: figures
+figures:
+	@test -s $(BUILD_DIR)/6_final.odb -a -s $(BUILD_DIR)/6_final.spef || \
+	  { echo "$(LEVEL): figures need 6_final.odb and 6_final.spef"; exit 1; }
+	@mkdir -p $(REPORTS_DIR) $(LOGS_DIR)
+	for mode in func shift; do \
+	  MODE=$$mode SIGNOFF_MODE=$$mode FIGURES_ODB=$(BUILD_DIR)/6_final.odb \
+	  FIGURES_SPEF=$(BUILD_DIR)/6_final.spef FIGURES_FILE=$(REPORTS_DIR)/figures_$$mode.tsv \
+	  $(OPENROAD) flow/scripts/flow_figures.tcl > $(LOGS_DIR)/figures_$$mode.log 2>&1 || \
+	  { echo "$(LEVEL): flow figures ($$mode) failed, see $(LOGS_DIR)/figures_$$mode.log"; exit 1; }; \
+	done
+	python3 flow/flow_vs_signoff.py --signoff $(FIGURES_SIGNOFF) --build "$(FIGURES_BUILD)" \
+	  $(REPORTS_DIR)/figures_func.tsv $(REPORTS_DIR)/figures_shift.tsv > $(REPORTS_DIR)/flow_vs_signoff.rst
+	@cat $(REPORTS_DIR)/flow_vs_signoff.rst
