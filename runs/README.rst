@@ -374,3 +374,33 @@ rest on the SRAMs' typical-only timing views are estimates.
      - not kept
      - not routed
      - 180,529 die
+   * - cluster-closure-2
+     - fresh clone of 5a0e7f6, 12 threads, ``make signoff`` from an empty build
+     - ``fie_cluster``
+     - GDS, views, floorplan check pass; SIGNOFF PASS with ``--record`` (27 checks, lock not applicable in the clone) and with ``--release`` (29 checks) (runs/signoff-fie_cluster.txt, runs/signoff-release-fie_cluster.txt, runs/ninth-layout.rst)
+     - +234.0
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0 (router); drc pass
+     - 28,568 die
+   * - top-closure-3
+     - the same clone, 14 threads, on cluster-closure-2; ECO stage and later from 71fb823
+     - ``fie_engine``
+     - final database and GDS; signoff run: SIGNOFF FAIL on slack, electrical, crossings and constrained (runs/signoff-fie_engine.txt, runs/ninth-layout.rst)
+     - -134.4 (global routes); -18.4 (routed, extracted); -39.4 (ECO stage, extracted); -6.8 after the final stage's swaps; -6.6 in sign-off
+     - -167.6 (ECO stage); -6.6 in sign-off
+     - +3.4 (FF, ECO stage); +2.0 (FF, sign-off)
+     - 0
+     - 0 router markers; drc pass
+     - 180,529 die
+   * - top-closure-3, final stage of 9c24065
+     - scratch copy of top-closure-3's ECO database, partition views written again with views.tcl of 9c24065, 4 threads
+     - ``fie_engine``
+     - final stage only; ``signoff run --only slack,electrical,constrained,crossings``: slack, constrained and crossings pass, electrical fails on one slew pin (runs/ninth-layout.rst)
+     - +2.8 (final stage); +2.9 in sign-off
+     - 0
+     - +2.4 (FF, final stage); +4.3 (sign-off)
+     - 0
+     - not changed
+     - 180,529 die

@@ -160,4 +160,179 @@ setup endpoint, and left setup at +1.6 ps at SS before hold repair:
    fast    setup wns   158.4 ps  tns       0.0 ps  hold wns     6.7 ps
    eco: 103 new or resized cells moved over 10 um in legalization
 
-.. top results follow
+After the ECO stage's whole route, the extraction read -39.4 ps of setup at
+SS (TNS -167.6 ps) and +3.4 ps of hold at FF, with one pin over the slew
+limit. The final stage's threshold swaps left -6.8 ps: every round took
+the same eight cells to SL and back again for hold.
+
+.. code-block:: text
+
+   slow    setup wns   -39.4 ps  tns    -167.6 ps  hold wns    23.3 ps
+   fast    setup wns   148.6 ps  tns       0.0 ps  hold wns     3.4 ps
+   slew violations 1, capacitance violations 0
+   vt swap: round 8, 8 cells to SL, 8 taken back for hold; setup wns -6.8 ps at SS, hold wns 0.0 ps at FF
+   finish: 1 slew and 0 capacitance violations on the extracted wires, left for the ECO stage
+
+Sign-off of top-closure-3
+-------------------------
+
+``signoff run signoff/fie_engine.toml --record`` failed four checks
+(runs/signoff-fie_engine.txt):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 122 s
+           fail slew/func/SS: 1 pins over; worst bcast_feat[256]_reg/D 0.3405 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed, 137 s
+           fail setup/func/SS: -0.006636 ns (at least 0), in_data[82] to u_ingest.entry_data[82]_reg/D; 1 of 13189 endpoints miss, by 0.006636 ns in all
+   FAIL  crossings    4 of 5 items passed, 160 s
+           fail unlisted/func: 16 crossings with no [[crossing]] entry: u_cluster0.scan_out[3] (asynchronous) to scan_out[3] (clk), ...
+   FAIL  constrained  17 of 19 items passed, 382 s
+           fail endpoints/func: 16 endpoints are unconstrained: scan_out[0], scan_out[10], scan_out[11], scan_out[12], scan_out[13] and 11 more
+
+Causes:
+
+* Crossings and constrained: the partition's Liberty views were written in
+  function mode, with ``scan_en`` held at 0. Since 91be41e each
+  ``scan_out`` is gated by ``scan_en``, so it was a constant there, and the
+  views gave the partition's four ``scan_out`` pins no arc at all. The
+  top's 16 ``scan_out`` ports fed by the partitions then had no clock.
+  The top's own five gated chains were timed. The partition's own
+  sign-off, which times it flat, could not show this.
+* Slack: ``in_data[82]`` into ``u_ingest.entry_data[82]_reg`` runs through
+  six hold buffers (R) and a port buffer, and its capture clock arrives
+  37 ps before the reference register at SS. Taking the whole path to SL
+  at once broke its hold at FF, so each round was taken back whole. The
+  swap's 10 ps setup target and 5 ps hold floor were also never in force:
+  vt_swap.tcl passed them to ``find_timing_paths`` already converted to
+  seconds, which the command converts again, so both bounds were about 0.
+  The routing stage's extra 22 ps of hold margin on the ``in_`` ports,
+  set when the flow's reference register sat 11 ps late, put more hold
+  buffers on these paths than the budgets need.
+* Electrical: ``wire25568``, a BUFx2 added by the routing stage's last slew
+  repair at (509, 32) um, drives 133 um of wire (27.9 fF) to
+  ``bcast_feat[256]_reg/D`` at (642, 33) um. The ECO stage's slew repair,
+  with a 10% margin, left it alone on the routing stage's extraction, and
+  the ECO stage's whole route took it to 340.5 ps.
+
+Own checks of the same run (runs/checks-closure3.txt):
+
+.. code-block:: text
+
+   pass  SLVT share
+   pass  outline and clocks
+   pass  latency in all four placements
+   pass  scan shift through every chain
+   pass  four-state reset
+   FAIL  flat timing
+   func   slow    -3.8037     -3.8037      23.2906     0.0000       0            FAIL
+   func   fast    154.0557    0.0000       2.9602      0.0000       0            PASS
+     setup  -3.8 in_data[82] u_ingest.entry_data[82]_reg/D
+
+The four-state reset simulation passes with every ``scan_out`` gated: all
+21 read 0 in every sample after reset. Flat timing reads the same ``in_``
+path as sign-off, 2.8 ps better.
+
+Fixes (9c24065)
+---------------
+
+* views.tcl leaves ``scan_en`` free when it writes a partition's view, so
+  the one view that the top reads in both modes carries the ``clk`` and
+  ``scan_en`` arcs of each ``scan_out``.
+* vt_swap.tcl passes its bounds in ps, swaps one flavour a round (R to L,
+  L to SL), and gives a pin over the slew limit a faster driver
+  (vt_swap_slew).
+* The ECO stage repairs slew and capacitance with a 25% margin.
+* The routing stage's extra hold margin on the ``in_`` ports is 11 ps.
+
+The first two were tried outside the build: the partition's three views
+written again with views.tcl of 9c24065 (the ``scan_out`` pins then carry
+a ``rising_edge`` arc from ``clk`` and a combinational arc from ``scan_en``),
+and the top's final stage run again on top-closure-3's ECO database
+(``5_eco.odb``) with the new vt_swap.tcl, 4 threads:
+
+.. code-block:: text
+
+   vt swap: round 1, 291 cells one flavour faster, 52 taken back for hold; setup wns 2.8 ps at SS, hold wns 2.4 ps at FF
+   vt swap: 239 cells swapped to a faster flavour
+   vt swap: slew round 1, 1 pins over the limit, 1 drivers one flavour faster, 1 over after; setup wns 2.8 ps at SS, hold wns 2.4 ps at FF
+
+``signoff run --only slack,electrical,constrained,crossings`` on that
+result, with its own output folder:
+
+.. code-block:: text
+
+   PASS  crossings    5 of 5 items passed, 68 s
+   FAIL  electrical   11 of 13 items passed, 213 s
+           fail slew/func/SS: 1 pins over; worst bcast_feat[256]_reg/D 0.3238 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 213 s
+   PASS  constrained  19 of 19 items passed, 406 s
+   figures: period_ns=1 setup_slack_ns=0.002948 hold_slack_ns=0.004348 timed_endpoints=26517
+
+The slew pin needs a stronger driver, which a threshold swap cannot give.
+The ECO stage's wider margin and the routing stage's smaller hold margin
+change the route, and neither was run: the views' change alters the
+partition views' content, so the top rebuilds from placement, which takes
+about four hours on 14 threads (top-closure-3: placement at 10:16, GDS at
+13:39).
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-eco-6 (sign-off)
+     - top-closure-3 (sign-off)
+     - top-closure-3 ECO database, final stage of 9c24065 (sign-off, four checks)
+   * - setup at SS (ps)
+     - +9.1
+     - -6.6
+     - +2.9
+   * - hold at FF (ps)
+     - +2.9
+     - +2.0
+     - +4.3
+   * - worst slew at SS (ps, limit 320)
+     - within limit
+     - 340.5
+     - 323.8
+   * - unconstrained endpoints
+     - 0
+     - 16
+     - 0
+   * - unlisted crossings
+     - 0
+     - 16
+     - 0
+   * - four-state reset
+     - fails (20 of 21 chains)
+     - passes
+     - not run
+
+Run-to-run spread
+-----------------
+
+The partition's builds cluster-closure-1 and cluster-closure-2, from the
+same scripts on 12 threads, gave the same final-stage figures (+234.0 ps of
+setup at SS, +13.6 ps of hold at FF, 56 slew repairs): its detailed routes
+repeated. The top's spread between two routes of the same inputs stands at
+0.9 ps of setup and 0.4 ps of hold (top-eco-6 against top-rebuild-1). The
+margins of the final stage above (+2.9 ps and +4.3 ps) are wider than that,
+but the final stage's own target is 10 ps of setup, which the ``in_`` paths
+could not reach without losing hold.
+
+What stays open
+---------------
+
+* The top is not signed off on the current scripts: a rebuild from
+  placement with 9c24065 has not run.
+* ``signoff run --release`` at the top, ``make handoff`` and the figures of
+  the bus plan and integration notes wait for a signed-off top.
+* The flow's figures beside sign-off's per corner on top-closure-3 are in
+  runs/flow-vs-signoff-top-closure-3.rst (``make figures``): in ``func``
+  setup, hold, clock slew, port skew and the reference arrivals agree
+  within 2 ps at SS, TT and FF; in ``shift`` the flow reads the clock 6 to
+  10 ps later, since its session keeps the clock gates' ``when``
+  condition, which sign-off and the flat check drop.

@@ -1,28 +1,28 @@
 name,figure,value
 fie_cluster,bench_batch_cycles,3584
-fie_cluster,cell_area_um2,2025.23
+fie_cluster,cell_area_um2,2063.83
 fie_cluster,core_area_um2,27836.8
 fie_cluster,die_area_um2,28568.4
 fie_cluster,excepted_endpoints,0
 fie_cluster,exceptions,2
-fie_cluster,hold_slack_ns,0.013572
+fie_cluster,hold_slack_ns,0.013566
 fie_cluster,period_ns,1
-fie_cluster,power_mw,72.2426
-fie_cluster,setup_slack_ns,0.204748
+fie_cluster,power_mw,72.5698
+fie_cluster,setup_slack_ns,0.233969
 fie_cluster,synth_cells,13722
-fie_cluster,timed_endpoints,9664
-fie_cluster,wire_length_um,252915
+fie_cluster,timed_endpoints,9660
+fie_cluster,wire_length_um,258199
 fie_engine,bench_batch_cycles,3584
-fie_engine,cell_area_um2,4311.82
+fie_engine,cell_area_um2,4432.42
 fie_engine,core_area_um2,178371
 fie_engine,die_area_um2,180529
 fie_engine,excepted_endpoints,164
 fie_engine,exceptions,12
-fie_engine,hold_slack_ns,0.002895
+fie_engine,hold_slack_ns,0.002002
 fie_engine,max_delays_ns,3
 fie_engine,period_ns,1
-fie_engine,power_mw,342.139
-fie_engine,setup_slack_ns,0.009066
+fie_engine,power_mw,343.911
+fie_engine,setup_slack_ns,-0.006636
 fie_engine,synth_cells,15274
-fie_engine,timed_endpoints,26522
-fie_engine,wire_length_um,757650
+fie_engine,timed_endpoints,26485
+fie_engine,wire_length_um,783708

@@ -1,29 +1,40 @@
 # Bogan-FIE
 
-Bogan-FIE is the gradient-boosted forest inference engine of a tabular-inference card. One engine holds a model of up to 256 trees of depth 6 over 64 features of 8-bit bins, and scores batches of 64 samples at 32 node evaluations per cycle, a full batch every 3,584 cycles. It is written in SystemVerilog and implemented in ASAP7 at 1.0 GHz as two levels: the top `fie_engine` and the tree-cluster partition `fie_cluster`, which is hardened once and placed four times.
+Bogan-FIE is the gradient-boosted forest inference engine of a tabular-inference card. One engine holds a model of up to 256 trees of depth 6 over 64 features of 8-bit bins, and scores batches of 64 samples at 32 node evaluations per cycle, a full batch every 3,584 cycles. It is written in SystemVerilog and implemented in ASAP7 at 1.0 GHz as two levels: the top `fie_engine` and the tree-cluster partition `fie_cluster`, which is hardened once and placed four times. The chip places `fie_engine` sixteen times.
 
-**Status: both levels signed off.** RTL is frozen (Plan, section RTL freeze). `fie_cluster`: SIGNOFF PASS, 28 checks pass, rebuilt from a clean checkout with the same figures (run cluster-route-5, runs/signoff-fie_cluster.txt). `fie_engine`: SIGNOFF PASS, 29 checks pass, on run top-eco-6 (runs/signoff-fie_engine.txt, runs/eighth-layout.rst). It took an ECO stage on the routed top, which repairs hold and two clock sinks on the extracted wires and routes the top again. The final stage then swaps 762 cells to SL for setup and 102 to R for hold into the partitions. The project's own checks on the signed-off netlists pass, flat timing across both levels included (runs/checks-eco6.txt). A rebuild of the top from a clean checkout also gave SIGNOFF PASS, with setup +8.2 ps and hold +2.5 ps (run top-rebuild-1). Its figures differ slightly, because the detailed router did not repeat its result on the same thread count. The one exception is the four-state reset simulation: `scan_out` stays unknown after reset with `scan_en` low, a listed miss. `signoff/pending` lists it, and the locked planned sizes that are twice the specification's estimates.
+<img src="runs/fie_engine_closure3.png" alt="routed fie_engine" width="480">
 
-<img src="runs/fie_cluster_final.png" alt="routed fie_cluster" width="240">
+*The routed `fie_engine` of run top-closure-3 (765 x 236 um): the four `fie_cluster` copies as abstracts in a row, the ingest and feature buffers in the west column, the bus band along the south edge, the score output at the east edge.*
 
-*The routed `fie_cluster` (148.6 x 192.2 um): node stores in two columns facing the central channel, index memories in its middle, lanes and the broadcast registers near the south pins.*
+**Status: `fie_cluster` signed off; `fie_engine` not signed off on the current scripts, release 1.0 not made.** RTL is frozen (Plan, section RTL freeze). A clean rebuild of both levels by one `make signoff` (commit 5a0e7f6, ECO stage and later from 71fb823, runs/ninth-layout.rst) gave:
+
+- `fie_cluster` (run cluster-closure-2): SIGNOFF PASS with `--record`, and SIGNOFF PASS with `--release`, 29 checks, lock and record included (runs/signoff-release-fie_cluster.txt).
+- `fie_engine` (run top-closure-3): SIGNOFF FAIL on four checks (runs/signoff-fie_engine.txt): setup -6.6 ps at SS on `in_data[82]` into `u_ingest.entry_data[82]_reg`, one pin at 340.5 ps of slew (limit 320), and 16 unconstrained `scan_out` ports with 16 unlisted crossings into them, because the partition's timing views gave its gated `scan_out` pins no arc. Commit 9c24065 fixes the views, the final stage's threshold swaps, and the ECO and routing margins. Rerun outside the build on top-closure-3's ECO database, the views and swaps cleared three of the four checks (setup +2.9 ps, hold +4.3 ps); the slew pin needs a new route. A rebuild of the top from placement with 9c24065 has not run, and `signoff/pending` lists the top's open items.
+- The own checks of that run (runs/checks-closure3.txt): the four-state reset simulation now passes (every `scan_out` known after reset), and so do the scan shift through all 21 chains, the latency in all four placements, the SLVT share and the outline; flat timing fails on the same `in_` path at -3.8 ps (func, SS), hold +3.0 ps at FF.
+
+The last signed-off top is top-eco-6 (SIGNOFF PASS, setup +9.1 ps, hold +2.9 ps, runs/eighth-layout.rst), built before each `scan_out` was gated by `scan_en`; it fails the four-state reset simulation.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | `fie_cluster` signed off: setup +204.7 ps (SS), hold +13.6 ps (FF); `fie_engine` signed off: setup +9.1 ps (SS), hold +2.9 ps (FF) | cluster-route-5 sign-off; top-eco-6 sign-off |
-| throughput | full batch every 3,584 cycles | 3,584 cycles (`bench_batch_cycles`, RTL) | sign-off bench |
-| cluster size | about 21,000 cells, 12 macros | 13,722 cells synthesized, 18,543 placed and routed (without taps and fill), 12 macros | cluster-route-5 |
-| top size | about 17,000 cells, 5 macros | 15,274 cells synthesized, 29,585 routed (without taps, fill and macros), 5 macros | top-eco-6 |
-| partition outline | 1.3:1, 54% starting utilization | 148.6 x 192.2 um (1.29:1), 54.1% as sized, 56% routed | cluster-route-5 |
-| top outline | strip about 3:1, channels at most 12 um | 765 x 236 um (3.24:1), 11.95 um channels | own check, top-eco-6 |
-| SLVT share | at most 32% of cells | 3.70% in the routed top (1,094 cells, after the final stage's swaps), 0.00% in the routed partition, 1.05% over the chip | own check, top-eco-6 |
-| broadcast and leaf-return latency | at most 4 cycles, equal in all four placements | 4 and 4 edges in all four placements, flat routed netlist simulation, all 64 scores right | own check, top-eco-6 |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.81% (VDD), 0.56% (VSS); top 1.69% (VSS) and 1.44% (VDD) with bumps on a 40 um grid, on legal 0.544 um M7 straps (estimates: the memories' power is typical only) | cluster-route-5 and top-eco-6 sign-off |
-| flat timing with parasitics | closed across both levels | closed: setup +4.6 ps (func, SS), hold +3.0 ps (func and shift, FF) | own check, top-eco-6 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | `fie_cluster` signed off: setup +234.0 ps (SS), hold +13.6 ps (FF); `fie_engine`: setup -6.6 ps (SS), not signed off; +2.9 ps with the fixes of 9c24065 on the same ECO database | cluster-closure-2 sign-off; top-closure-3 sign-off and its final stage run again |
+| throughput | full batch every 3,584 cycles | 3,584 cycles (`bench_batch_cycles`, RTL) | cluster-closure-2 sign-off bench |
+| cluster size | about 21,000 cells, 12 macros | 13,722 cells synthesized, 12 macros | cluster-closure-2 |
+| top size | about 17,000 cells, 5 macros | 15,274 cells synthesized, 5 macros | top-closure-3 |
+| partition outline | 1.3:1, 54% starting utilization | 148.6 x 192.2 um (1.29:1, 28,568 um2 against the goal of 28,600), 54.1% as sized, 56% routed | cluster-closure-2 |
+| top outline | strip about 3:1, channels at most 12 um | 765 x 236 um (3.24:1), 11.95 um channels | own check, top-closure-3 |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.81% (VDD), 0.56% (VSS); top 1.69% (VSS), 1.44% (VDD) (estimates: the memories' power is typical only) | cluster-closure-2 and top-closure-3 sign-off |
+| scan | every chain shifts, `scan_out` known after reset | 21 chains shift through the flat routed netlist; `scan_out` known after reset | own checks, top-closure-3 |
+| SLVT share | at most 32% of cells | 4.70% in the routed top (1,349 cells), 0.00% in the routed partition, 1.29% over the chip | own check, top-closure-3 |
+| broadcast and leaf-return latency | at most 4 cycles, equal in all four placements | 4 and 4 edges in all four placements, flat routed netlist simulation | own check, top-closure-3 |
+| flat timing with parasitics | closed across both levels | open: setup -3.8 ps (func, SS) on `in_data[82]`, hold +3.0 ps (FF) | own check, top-closure-3 |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
+
+## Hand-off views
+
+`make handoff` writes the views of both levels into `build/handoff/fie_cluster/` and `build/handoff/fie_engine/` from a complete build and reads each back (runs/handoff-views.rst): GDS, LEF abstract, Liberty at the slow, fast and typical corners, the final netlist, SPEF per corner, an SDC per mode and corner with every value resolved, and the limits file; for the engine also its netlist with the partition module, instantiated four times. It ran on top-eco-6 (runs/handoff-views.rst) and has not run on the current build, whose top is not signed off. The chip-level facts (outline, pins, supply straps and bumps, clock insertion, resets, port budgets, scan) are in Integration, and the top-level buses in Bus plan.
 
 ## Layout of the repository
 
@@ -33,15 +44,15 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | `models/` | behavioral models of the kit's `fakeram7_64x256`, `fakeregfile_128x64` and `fakeregfile_64x64` |
 | `tb/` | the self-checking engine testbench `fie_engine_tb` (12 runs), and the netlist benches in `tb/gate/` |
 | `model/`, `tests/` | the reference model, the case generator `tests/gen_cases.py` and its output in `tests/cases/` |
-| `flow/` | Yosys and OpenROAD scripts by stage, the SDC of each level, settings by level |
+| `flow/` | Yosys and OpenROAD scripts by stage, the SDC of each level, settings by level, hand-off scripts |
 | `signoff/` | sign-off configuration and limits of each level, and the pending list |
-| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`) and the review table |
+| `doc/` | the specification (`plan.rst`), the interface, integration notes, bus plan and the review table |
 | `checks/` | the project's own checks: netlist simulations (`checks/gatesim/`) and flat timing, SLVT share and outline (`checks/timing/`) |
 | `runs/` | the table of runs, their records, sign-off excerpts and layout pictures |
 
 ## Tools
 
-The project needs the machine's `signoff` command (the sign-off of both levels), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, GNU make and Python 3. ASAP7 is used in place from `$FLOW_HOME/platforms/asap7`.
+The project needs the machine's `signoff` command, which is its sign-off at both levels, and Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, GNU make and Python 3. ASAP7 is used in place from `$The partition repairs timing in its final stage on its own extracted wires. The top (`FINISH_REPAIR = 0`) repairs on global routes only. Its clock-tree stage moves port registers (every register on a path from a data input or to a data output) that sit more than 40 ps off the registers' mean clock arrival to a clock leaf whose buffer stands nearer (flow/scripts/port_skew.tcl). Its routing stage brings back single buffers and buffer chains left far outside the box of their pins (flow/scripts/detours.tcl), and repairs hold at the `in_` ports with 22 ps more than the constraints ask. The ECO stage (flow/scripts/eco.tcl) then works on the routing stage's extracted wires at SS, TT and FF: clock sinks over 54 ps of slew at TT, and port registers more than 42 ps off the mean, move to a nearby leaf of the same root; slew, capacitance and setup are repaired, then hold, with 10 ps to spare, counted from the fast-corner reference register that sign-off picks (flow/scripts/hold_reference.tcl); only new and resized cells are legalized, and the whole top is routed again on its global routes. `make gds ECO=0` leaves the stage out. The top's final stage swaps cells of paths that still miss setup on the extracted wires to their SL flavour and cells on short paths into a partition to R, which changes neither placement nor routing (flow/scripts/vt_swap.tcl). Port budgets count from the register nearest the top registers' mean clock arrival, as sign-off's do. Each `scan_out` is its chain's last output gated by `scan_en`, so it is 0 after reset in function mode._HOME/platforms/asap7`.
 
 ## Use
 
@@ -49,14 +60,21 @@ The test command, as CI runs it:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, places `fie_cluster` and holds it to the floorplan and scan targets, synthesizes `fie_engine`, and runs `signoff run --early` on both. Other targets, with `LEVEL=fie_cluster` or `LEVEL=fie_engine`:
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, places `fie_cluster` and holds it to the floorplan and scan targets, synthesizes `fie_engine`, and runs `signoff run --early` on both.
+
+    make signoff
+
+rebuilds both levels to GDS (the partition on 12 threads and the top on 14; `CLUSTER_THREADS` and `ENGINE_THREADS` change that), runs `signoff run --record` on `fie_cluster` beside the top's layout and then on `fie_engine` (both modes), and then the project's own checks on the signed-off netlists and parasitics: flat timing across both levels at SS and FF in both modes, the flat-netlist latency simulation in all four placements, the scan shift through all 21 chains, the four-state reset simulation, the SLVT share, and the outline, channels and clock figures. It writes `build/signoff/results.txt`. Only SIGNOFF PASS from the `signoff` command is sign-off; the own checks cover what it leaves out.
+
+    make handoff
+    make figures LEVEL=fie_engine
+
+The first builds the hand-off views above. The second sets the top's final-stage timing figures beside sign-off's per mode and corner. Stage targets, with `LEVEL=fie_cluster` or `LEVEL=fie_engine`:
 
     make synth | floorplan | pdn | place | cts | route | eco | finish | gds | image | abstract | views | check
 
-    make all
-
-The top (`FINISH_REPAIR = 0`) repairs on global routes only, and its final stage then swaps the cells of paths that still miss setup on the extracted wires to their SL flavour, which changes neither placement nor routing (flow/scripts/vt_swap.tcl). Before that the routing stage brings back buffers left far outside the box of their pins (flow/scripts/detours.tcl), moves port registers more than 40 ps off the registers' mean clock arrival to a nearer clock net (flow/scripts/port_skew.tcl), and repairs hold at the `in_` ports with 22 ps more than the constraints ask. Between routing and the final stage, the top's ECO stage (flow/scripts/eco.tcl) works on the routing stage's extracted wires at SS, TT and FF: clock sinks over 54 ps of slew at TT, and port registers more than 42 ps off the mean clock arrival, move to a leaf of the same root whose buffer stands within 25 um; hold is repaired with 10 ps to spare; only new and resized cells are legalized; then every signal and clock wire is taken off and the whole top is routed again on its global routes. It routes everything again because incremental detailed routes of this top stalled (1,355 router markers on top-eco-5, 274 after a 12-buffer hold ECO on top-route-12). `make gds ECO=0` leaves the stage out. Before its threshold swaps, the top's final stage counts the hold of the clk input ports from sign-off's fast-corner reference register, which sign-off, timing one corner a session, picks about 11 ps earlier than a session with every corner loaded (flow/scripts/hold_reference.tcl); swaps that would leave a hold check at FF under 5 ps are taken back. After them, the top's cells on paths into a partition with under 14 ps of hold at FF go to their R flavour, since flat timing reads those paths about 9 ps worse than the partition's Liberty view does. The partition repairs in its final stage instead.
-
-`make signoff` rebuilds both levels to GDS (the partition on 12 threads and the top on 14, as the recorded runs were built; `CLUSTER_THREADS` and `ENGINE_THREADS` change that), runs `signoff run` on `fie_cluster` and then on `fie_engine` (both modes), and then the project's own checks on the signed-off netlists and parasitics: flat timing across both levels at SS and FF, the flat-netlist latency simulation in all four placements, the scan shift through all 21 chains, the four-state reset simulation, the SLVT share, and the outline, channels and clock figures. Only SIGNOFF PASS from the `signoff` command is sign-off; the own checks cover what it leaves out.
-
 Stages redo only when the content of their inputs changes. `build/` may be a link to a cache folder.
+
+## Flow
+
+The partition repairs timing in its final stage on its own extracted wires. The top (`FINISH_REPAIR = 0`) repairs on global routes only. Its clock-tree stage moves port registers (every register on a path from a data input or to a data output) that sit more than 40 ps off the registers' mean clock arrival to a clock leaf whose buffer stands nearer (flow/scripts/port_skew.tcl). Its routing stage brings back single buffers and buffer chains left far outside the box of their pins (flow/scripts/detours.tcl), and repairs hold at the `in_` ports with 22 ps more than the constraints ask. The ECO stage (flow/scripts/eco.tcl) then works on the routing stage's extracted wires at SS, TT and FF: clock sinks over 54 ps of slew at TT, and port registers more than 42 ps off the mean, move to a nearby leaf of the same root; slew, capacitance and setup are repaired, then hold, with 10 ps to spare, counted from the fast-corner reference register that sign-off picks (flow/scripts/hold_reference.tcl); only new and resized cells are legalized, and the whole top is routed again on its global routes. `make gds ECO=0` leaves the stage out. The top's final stage swaps cells of paths that still miss setup on the extracted wires to their SL flavour and cells on short paths into a partition to R, which changes neither placement nor routing (flow/scripts/vt_swap.tcl). Port budgets count from the register nearest the top registers' mean clock arrival, as sign-off's do. Each `scan_out` is its chain's last output gated by `scan_en`, so it is 0 after reset in function mode.
