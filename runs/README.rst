@@ -377,7 +377,7 @@ rest on the SRAMs' typical-only timing views are estimates.
    * - cluster-closure-2
      - fresh clone of 5a0e7f6, 12 threads, ``make signoff`` from an empty build
      - ``fie_cluster``
-     - GDS, views, floorplan check pass; SIGNOFF PASS with ``--record`` (27 checks, lock not applicable in the clone) and with ``--release`` (29 checks) (runs/signoff-fie_cluster.txt, runs/signoff-release-fie_cluster.txt, runs/ninth-layout.rst)
+     - GDS, views, floorplan check pass; SIGNOFF PASS with ``--record`` (27 checks, lock not applicable in the clone) and with ``--release`` (29 checks) (runs/signoff-fie_cluster-closure2.txt, runs/signoff-release-fie_cluster.txt, runs/ninth-layout.rst)
      - +234.0
      - 0
      - +13.6 (FF)
@@ -387,7 +387,7 @@ rest on the SRAMs' typical-only timing views are estimates.
    * - top-closure-3
      - the same clone, 14 threads, on cluster-closure-2; ECO stage and later from 71fb823
      - ``fie_engine``
-     - final database and GDS; signoff run: SIGNOFF FAIL on slack, electrical, crossings and constrained (runs/signoff-fie_engine.txt, runs/ninth-layout.rst)
+     - final database and GDS; signoff run: SIGNOFF FAIL on slack, electrical, crossings and constrained (runs/signoff-fie_engine-closure3.txt, runs/ninth-layout.rst)
      - -134.4 (global routes); -18.4 (routed, extracted); -39.4 (ECO stage, extracted); -6.8 after the final stage's swaps; -6.6 in sign-off
      - -167.6 (ECO stage); -6.6 in sign-off
      - +3.4 (FF, ECO stage); +2.0 (FF, sign-off)

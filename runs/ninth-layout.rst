@@ -177,7 +177,7 @@ Sign-off of top-closure-3
 -------------------------
 
 ``signoff run signoff/fie_engine.toml --record`` failed four checks
-(runs/signoff-fie_engine.txt):
+(runs/signoff-fie_engine-closure3.txt):
 
 .. code-block:: text
 
