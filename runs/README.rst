@@ -404,3 +404,13 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0
      - not changed
      - 180,529 die
+   * - top-closure-3, ECO and final stage of 9c24065
+     - scratch copy of top-closure-3's routed database, partition views written with views.tcl of 9c24065, 12 threads
+     - ``fie_engine``
+     - ECO stage with whole route, final stage; ``signoff run --only slack,electrical,constrained,crossings``: all four pass, other checks not run (runs/ninth-layout.rst)
+     - -40.3 (ECO stage, extracted); +1.5 (final stage); +3.6 in sign-off
+     - -153.9 (ECO stage); 0
+     - +2.6 (FF, ECO stage); +1.9 (final stage); +2.6 (sign-off)
+     - 0
+     - 0 router markers
+     - 180,529 die

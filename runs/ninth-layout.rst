@@ -269,9 +269,36 @@ result, with its own output folder:
    PASS  constrained  19 of 19 items passed, 406 s
    figures: period_ns=1 setup_slack_ns=0.002948 hold_slack_ns=0.004348 timed_endpoints=26517
 
-The slew pin needs a stronger driver, which a threshold swap cannot give.
-The ECO stage's wider margin and the routing stage's smaller hold margin
-change the route, and neither was run: the views' change alters the
+The slew pin needs a stronger driver, which a threshold swap of that
+route cannot give. The ECO stage of 9c24065 (25% slew margin) was then run
+on a copy of top-closure-3's routed database (``5_route.odb``), 12 threads,
+followed by its final stage:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 27 slew violations.
+   [INFO RSZ-0038] Inserted 24 buffers in 27 nets.
+   [INFO RSZ-0032] Inserted 440 hold buffers.
+   slow    setup wns   -40.3 ps  tns    -153.9 ps  hold wns    24.1 ps
+   fast    setup wns   148.3 ps  tns       0.0 ps  hold wns     2.6 ps
+   slew violations 1, capacitance violations 0
+   vt swap: round 1, 297 cells one flavour faster, 65 taken back for hold; setup wns 1.5 ps at SS, hold wns 1.9 ps at FF
+   vt swap: slew round 1, 1 pins over the limit, 1 drivers one flavour faster, 0 over after; setup wns 1.5 ps at SS, hold wns 1.9 ps at FF
+
+``signoff run --only slack,electrical,constrained,crossings`` on that result
+passed all four (setup +3.6 ps, hold +2.6 ps; the other checks were not
+run, and this database is not a build of ``make``):
+
+.. code-block:: text
+
+   PASS  crossings    5 of 5 items passed, 49 s
+   PASS  electrical   13 of 13 items passed, 111 s
+   PASS  slack        36 of 36 items passed, 111 s
+   PASS  constrained  19 of 19 items passed, 284 s
+   figures: period_ns=1 setup_slack_ns=0.003556 hold_slack_ns=0.002629 timed_endpoints=26517
+
+The routing stage's smaller hold margin changes the route, and was not
+run: the views' change alters the
 partition views' content, so the top rebuilds from placement, which takes
 about four hours on 14 threads (top-closure-3: placement at 10:16, GDS at
 13:39).

@@ -9,7 +9,7 @@ Bogan-FIE is the gradient-boosted forest inference engine of a tabular-inference
 **Status: `fie_cluster` signed off; `fie_engine` not signed off on the current scripts, release 1.0 not made.** RTL is frozen (Plan, section RTL freeze). A clean rebuild of both levels by one `make signoff` (commit 5a0e7f6, ECO stage and later from 71fb823, runs/ninth-layout.rst) gave:
 
 - `fie_cluster` (run cluster-closure-2): SIGNOFF PASS with `--record`, and SIGNOFF PASS with `--release`, 29 checks, lock and record included (runs/signoff-release-fie_cluster.txt).
-- `fie_engine` (run top-closure-3): SIGNOFF FAIL on four checks (runs/signoff-fie_engine-closure3.txt): setup -6.6 ps at SS on `in_data[82]` into `u_ingest.entry_data[82]_reg`, one pin at 340.5 ps of slew (limit 320), and 16 unconstrained `scan_out` ports with 16 unlisted crossings into them, because the partition's timing views gave its gated `scan_out` pins no arc. Commit 9c24065 fixes the views, the final stage's threshold swaps, and the ECO and routing margins. Rerun outside the build on top-closure-3's ECO database, the views and swaps cleared three of the four checks (setup +2.9 ps, hold +4.3 ps); the slew pin needs a new route. A rebuild of the top from placement with 9c24065 has not run, and `signoff/pending` lists the top's open items.
+- `fie_engine` (run top-closure-3): SIGNOFF FAIL on four checks (runs/signoff-fie_engine-closure3.txt): setup -6.6 ps at SS on `in_data[82]` into `u_ingest.entry_data[82]_reg`, one pin at 340.5 ps of slew (limit 320), and 16 unconstrained `scan_out` ports with 16 unlisted crossings into them, because the partition's timing views gave its gated `scan_out` pins no arc. Commit 9c24065 fixes the views, the final stage's threshold swaps, and the ECO and routing margins. Run outside the build on a copy of top-closure-3's routed database, the new views, ECO stage and final stage passed all four of those checks (setup +3.6 ps, hold +2.6 ps; the other checks were not run). A rebuild of the top from placement with 9c24065 has not run, and `signoff/pending` lists the top's open items.
 - The own checks of that run (runs/checks-closure3.txt): the four-state reset simulation now passes (every `scan_out` known after reset), and so do the scan shift through all 21 chains, the latency in all four placements, the SLVT share and the outline; flat timing fails on the same `in_` path at -3.8 ps (func, SS), hold +3.0 ps at FF.
 
 The last signed-off top is top-eco-6 (SIGNOFF PASS, setup +9.1 ps, hold +2.9 ps, runs/eighth-layout.rst), built before each `scan_out` was gated by `scan_en`; it fails the four-state reset simulation.
@@ -18,7 +18,7 @@ The last signed-off top is top-eco-6 (SIGNOFF PASS, setup +9.1 ps, hold +2.9 ps,
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | `fie_cluster` signed off: setup +234.0 ps (SS), hold +13.6 ps (FF); `fie_engine`: setup -6.6 ps (SS), not signed off; +2.9 ps with the fixes of 9c24065 on the same ECO database | cluster-closure-2 sign-off; top-closure-3 sign-off and its final stage run again |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | `fie_cluster` signed off: setup +234.0 ps (SS), hold +13.6 ps (FF); `fie_engine`: setup -6.6 ps (SS), not signed off; +3.6 ps with the fixes of 9c24065 on the same routed database | cluster-closure-2 sign-off; top-closure-3 sign-off and its ECO and final stage run again |
 | throughput | full batch every 3,584 cycles | 3,584 cycles (`bench_batch_cycles`, RTL) | cluster-closure-2 sign-off bench |
 | cluster size | about 21,000 cells, 12 macros | 13,722 cells synthesized, 12 macros | cluster-closure-2 |
 | top size | about 17,000 cells, 5 macros | 15,274 cells synthesized, 5 macros | top-closure-3 |
