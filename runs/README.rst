@@ -414,3 +414,13 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0
      - 0 router markers
      - 180,529 die
+   * - cluster-closure-3
+     - fresh clone of db29c46, 12 threads, ``make signoff`` from an empty build
+     - ``fie_cluster``
+     - GDS, views, floorplan check pass; SIGNOFF PASS with ``--record`` (28 checks, lock included) and with ``--release`` (29 checks, record compared) (runs/signoff-fie_cluster-closure3.txt, runs/signoff-release-fie_cluster-closure3.txt, runs/tenth-layout.rst)
+     - +234.0
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0 (router); drc pass
+     - 28,568 die
