@@ -424,3 +424,13 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0
      - 0 (router); drc pass
      - 28,568 die
+   * - top-closure-4
+     - the same clone of db29c46, 14 threads, on cluster-closure-3, ``make signoff`` from an empty build
+     - ``fie_engine``
+     - final database and GDS; sign-off under way (runs/tenth-layout.rst); own checks pass
+     - -64.6 (global routes); -18.3 (routed, extracted); -3.2 (ECO stage, extracted); +5.9 after the final stage's swaps; flat +10.0
+     - -28.4 (routed); -3.2 (ECO stage); 0 (final stage)
+     - +8.7 (FF, ECO stage); +6.9 (FF, final stage); flat +8.7
+     - 0
+     - 0 router markers
+     - 180,529 die

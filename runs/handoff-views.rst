@@ -78,7 +78,8 @@ clock-to-output arc for each output. Three properties of
   a hold check on a path from these outputs reads that much too well.
 * The clock-to-output table is indexed by the load outside the level and
   leaves out the level's own wire to the pin. On the top's ``score_``
-  outputs, whose wires carry up to 5.3 fF, the view reads up to 3.8 ps early.
+  outputs, whose wires carry up to 7.1 fF in top-closure-4, the view reads
+  up to @@C2Q ps early.
 
 Parasitics
 ~~~~~~~~~~
@@ -105,8 +106,10 @@ units, which ``write_sdc`` leaves out.
 The port budgets count from the register nearest the registers' mean clock
 arrival, which the SDC finds when it is read. Sign-off reads the SDC one
 corner a session, and the register differs from corner to corner (on
-top-eco-6, ``bcast_feat[1136]_reg`` at SS, ``load_data[212]_reg`` at FF and
-``u_s1_2.load_en_in_reg`` at TT), so each mode has one file per corner.
+top-closure-4, ``trunk_feat[422]_reg`` at SS,
+``u_score_out.entry_value[0][22]_reg`` at FF and
+``u_accumulator.item_count[7]_reg`` at TT), so each mode has one file per
+corner.
 
 The constraint sessions and their read-back read the kit's Liberty as
 sign-off does. Sign-off keeps its own copies of the SEQ files, whose clock
@@ -119,7 +122,8 @@ registers reached the top's mean clock arrival in shift than in func). With
 the kit's files, setup of ``fie_cluster`` in shift at SS read 9,287.3 ps
 against sign-off's 9,204.7 ps (cluster-route-5), and hold of the top in
 shift at TT read 17.6 ps against 13.4 ps (top-eco-6). Function mode is the
-same with either.
+same with either. This comparison with the kit's files was made on
+top-eco-6 and cluster-route-5 only, and was not repeated on top-closure-4.
 
 Read-back checks
 ----------------
@@ -268,8 +272,10 @@ The view's early clock-to-output is later than the netlist's by up to
 Faults
 ~~~~~~
 
-The check ran once on a copy of the hand-off folder with three bad
-inputs, and failed with status 1 on exactly these items:
+The fault runs were made on the hand-off folder of cluster-route-5 and
+top-eco-6 and were not repeated on top-closure-4. The check ran once on a
+copy of that folder with three bad inputs, and failed with status 1 on
+exactly these items:
 
 .. list-table::
    :header-rows: 1

@@ -6,13 +6,12 @@ Bogan-FIE is the gradient-boosted forest inference engine of a tabular-inference
 
 *The routed `fie_engine` of run top-closure-3 (765 x 236 um): the four `fie_cluster` copies as abstracts in a row, the ingest and feature buffers in the west column, the bus band along the south edge, the score output at the east edge.*
 
-**Status: `fie_cluster` signed off; `fie_engine` not signed off on the current scripts, release 1.0 not made.** RTL is frozen (Plan, section RTL freeze). A clean rebuild of both levels by one `make signoff` (commit 5a0e7f6, ECO stage and later from 71fb823, runs/ninth-layout.rst) gave:
+**Status: `fie_cluster` signed off; `fie_engine` in sign-off on a clean rebuild, release 1.0 not made yet.** RTL is frozen (Plan, section RTL freeze). A clean rebuild of both levels by one `make signoff` from commit db29c46 (runs/tenth-layout.rst) gave:
 
-- `fie_cluster` (run cluster-closure-2): SIGNOFF PASS with `--record`, and SIGNOFF PASS with `--release`, 29 checks, lock and record included (runs/signoff-release-fie_cluster.txt).
-- `fie_engine` (run top-closure-3): SIGNOFF FAIL on four checks (runs/signoff-fie_engine-closure3.txt): setup -6.6 ps at SS on `in_data[82]` into `u_ingest.entry_data[82]_reg`, one pin at 340.5 ps of slew (limit 320), and 16 unconstrained `scan_out` ports with 16 unlisted crossings into them, because the partition's timing views gave its gated `scan_out` pins no arc. Commit 9c24065 fixes the views, the final stage's threshold swaps, and the ECO and routing margins. Run outside the build on a copy of top-closure-3's routed database, the new views, ECO stage and final stage passed all four of those checks (setup +3.6 ps, hold +2.6 ps; the other checks were not run). A rebuild of the top from placement with 9c24065 has not run. The pending rows of top-closure-3's four failing checks and flat timing were taken out of `signoff/pending` ahead of that rebuild, since a row under which nothing fails must go; they come back with the rebuild's figures if it fails.
-- The own checks of that run (runs/checks-closure3.txt): the four-state reset simulation now passes (every `scan_out` known after reset), and so do the scan shift through all 21 chains, the latency in all four placements, the SLVT share and the outline; flat timing fails on the same `in_` path at -3.8 ps (func, SS), hold +3.0 ps at FF.
+- `fie_cluster` (run cluster-closure-3): SIGNOFF PASS with `--record` (28 checks, lock included) and with `--release` (29 checks) (runs/signoff-fie_cluster-closure3.txt, runs/signoff-release-fie_cluster-closure3.txt).
+- `fie_engine` (run top-closure-4): final stage +5.9 ps of setup at SS and +6.9 ps of hold at FF; its sign-off was still running at the time of this commit, every check that had ended passing. The own checks on its sign-off netlists and parasitics pass: flat timing (func setup +10.0 ps at SS, hold +8.7 ps at FF), SLVT share 4.17 %, outline and clocks, latency in all four placements, scan shift through all 21 chains, four-state reset.
 
-The last signed-off top is top-eco-6 (SIGNOFF PASS, setup +9.1 ps, hold +2.9 ps, runs/eighth-layout.rst), built before each `scan_out` was gated by `scan_en`; it fails the four-state reset simulation.
+The table below still holds the figures of the previous closure build (top-closure-3, which failed sign-off on four checks, runs/ninth-layout.rst) until the sign-off of top-closure-4 ends.
 
 ## Targets and results
 
