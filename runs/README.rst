@@ -427,10 +427,10 @@ rest on the SRAMs' typical-only timing views are estimates.
    * - top-closure-4
      - the same clone of db29c46, 14 threads, on cluster-closure-3, ``make signoff`` from an empty build
      - ``fie_engine``
-     - final database and GDS; sign-off under way (runs/tenth-layout.rst); own checks pass
-     - -64.6 (global routes); -18.3 (routed, extracted); -3.2 (ECO stage, extracted); +5.9 after the final stage's swaps; flat +10.0
+     - final database and GDS; SIGNOFF PASS with ``--record`` (29 checks, runs/signoff-fie_engine-closure4.txt, runs/tenth-layout.rst); own checks pass
+     - -64.6 (global routes); -18.3 (routed, extracted); -3.2 (ECO stage, extracted); +5.9 after the final stage's swaps; +5.5 in sign-off; flat +10.0
      - -28.4 (routed); -3.2 (ECO stage); 0 (final stage)
-     - +8.7 (FF, ECO stage); +6.9 (FF, final stage); flat +8.7
+     - +8.7 (FF, ECO stage); +6.9 (FF, final stage); +8.0 (FF, sign-off); flat +8.7
      - 0
-     - 0 router markers
+     - 0 router markers; drc pass
      - 180,529 die

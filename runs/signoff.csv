@@ -13,16 +13,16 @@ fie_cluster,synth_cells,13722
 fie_cluster,timed_endpoints,9660
 fie_cluster,wire_length_um,258199
 fie_engine,bench_batch_cycles,3584
-fie_engine,cell_area_um2,4432.42
+fie_engine,cell_area_um2,4441.94
 fie_engine,core_area_um2,178371
 fie_engine,die_area_um2,180529
 fie_engine,excepted_endpoints,164
 fie_engine,exceptions,12
-fie_engine,hold_slack_ns,0.002002
+fie_engine,hold_slack_ns,0.008049
 fie_engine,max_delays_ns,3
 fie_engine,period_ns,1
-fie_engine,power_mw,343.911
-fie_engine,setup_slack_ns,-0.006636
+fie_engine,power_mw,343.949
+fie_engine,setup_slack_ns,0.005482
 fie_engine,synth_cells,15274
-fie_engine,timed_endpoints,26485
-fie_engine,wire_length_um,783708
+fie_engine,timed_endpoints,26517
+fie_engine,wire_length_um,783628

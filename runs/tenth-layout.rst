@@ -88,23 +88,48 @@ routing stage 136 minutes, ECO stage 59 minutes, final stage 4 minutes,
 GDS at 21:48. The partition's release run and the continuous-integration
 run shared the machine during the routing stage.
 
-Sign-off and own checks of top-closure-4
-----------------------------------------
+Sign-off of top-closure-4
+-------------------------
 
-``signoff run signoff/fie_engine.toml --record`` (from ``make signoff``)
-and ``--release`` (its own output folder) started at 21:49 on the same
-build. At 22:42 every check of both runs that had ended had passed, slack,
-electrical, constrained and crossings among them; the design rule check
-was still running, and the verdicts are recorded below when they come.
+``signoff run signoff/fie_engine.toml --record``, run by ``make signoff``
+from 21:49 to 23:06, passed every check (runs/signoff-fie_engine-closure4.txt):
 
-The project's own checks ran on the sign-off run's netlists and
-parasitics (build/checks-early, ahead of ``make signoff``'s own pass) and
-all passed:
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 151 s
+   PASS  slack        36 of 36 items passed, 156 s
+   PASS  constrained  19 of 19 items passed, 487 s
+   PASS  crossings    5 of 5 items passed, 517 s
+   PASS  drc          3 of 3 items passed, 4565 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: ... setup_slack_ns=0.005482 hold_slack_ns=0.008049 timed_endpoints=26517 ...
+   SIGNOFF PASS fie_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +5.5 ps at SS and hold +8.0 ps at FF, both in ``func`` and
+``shift``; port skew 37.4 ps (limit 50), clock pin slew 35.0 ps at TT,
+static IR drop 1.44% on VDD and 1.69% on VSS (estimates, the memories'
+power being typical only). The 16 ``scan_out`` ports are constrained and
+their crossings listed now that the partition's views carry the
+``scan_out`` arcs.
+
+``signoff run signoff/fie_engine.toml --release`` ran beside it on the
+same build, with its own output folder; its verdict is in runs/release-1.0.rst.
+
+Own checks
+----------
+
+The own checks ran on the signed-off netlists and parasitics twice: once
+ahead of ``make signoff``'s own pass, as soon as the top's sign-off run had
+written its netlist and parasitics (the figures below), and then in
+``make signoff`` itself (runs/checks-closure4.txt):
 
 .. code-block:: text
 
    func   slow    10.0170     0.0000       15.8014     0.0000       0            PASS
+   shift  slow    216.3593    0.0000       15.8014     0.0000       0            PASS
    func   fast    132.6232    0.0000       8.6674      0.0000       0            PASS
+   shift  fast    478.5683    0.0000       8.6674      0.0000       0            PASS
    fie_engine                     28566   20420   6954   1192    4.17  PASS
    pass  flat timing
    pass  SLVT share
@@ -112,3 +137,81 @@ all passed:
    pass  latency in all four placements
    pass  scan shift through every chain
    pass  four-state reset
+
+The worst setup path is the same in both, ``in_data[168]`` into
+``u_ingest.entry_data[168]_reg``: +5.5 ps in sign-off, +10.0 ps flat.
+Hold at FF reads +8.0 ps in sign-off and +8.7 ps flat.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-closure-3 (sign-off)
+     - top-closure-4 (sign-off)
+   * - setup at SS (ps)
+     - -6.6
+     - +5.5
+   * - hold at FF (ps)
+     - +2.0
+     - +8.0
+   * - worst slew at SS (ps, limit 320)
+     - 340.5
+     - within limit
+   * - unconstrained endpoints
+     - 16
+     - 0
+   * - unlisted crossings
+     - 16
+     - 0
+   * - hold buffers of the ECO stage
+     - 440
+     - 59
+   * - flat timing, func SS setup / FF hold (ps)
+     - -3.8 / +3.0
+     - +10.0 / +8.7
+   * - SLVT share of the top
+     - 4.70%
+     - 4.17%
+   * - sign-off verdict
+     - SIGNOFF FAIL (4 checks)
+     - SIGNOFF PASS (29 checks)
+
+Run-to-run spread
+-----------------
+
+The partition's three clean builds on 12 threads (cluster-closure-1 to
+cluster-closure-3) gave identical figures. For the top, the spread between
+two routes of the same inputs stands at 0.9 ps of setup and 0.4 ps of
+hold (top-eco-6 against top-rebuild-1); top-closure-4 has not been routed
+twice. Its sign-off margins (+5.5 ps and +8.0 ps) are wider than that
+spread. The smaller ``in_`` hold margin of the routing stage (11 ps) cut
+the ECO stage's hold buffers from 440 to 59, which left the ``in_`` paths
+their setup: the final stage's swaps no longer lose their gains to hold.
+
+Flow figures beside sign-off's
+------------------------------
+
+``make figures LEVEL=fie_engine`` on top-closure-4
+(runs/flow-vs-signoff-top-closure-4.rst) sets the final stage's own
+reckoning beside sign-off's per mode and corner. In ``func`` setup agrees
+within 0.8 ps at SS, TT and FF, hold within 1.1 ps (the flow lower at FF,
+by the margin that hold_reference.tcl adds on purpose), port skew and the
+clock's mean arrival to 0.0 ps, and the reference arrivals within 0.5 ps.
+The flow's clock pin slew (37.0 ps) is that of a macro clock pin, 1.9 ps
+over the worst register pin that sign-off reports. In ``shift`` the flow
+reads the clock up to 6.4 ps later, since its session keeps the clock
+gates' ``when`` condition, which sign-off and the flat check drop; the
+port budgets that matter are those of ``func``.
+
+What stays open
+---------------
+
+* The top has been routed once on these inputs; its run-to-run spread
+  rests on the earlier pair above.
+* The ``in_`` paths into ``u_ingest.entry_data`` still hold the worst
+  setup at the top (+5.5 ps), because the entry registers' clock arrives
+  before the reference register's. The margin is wider than the spread,
+  but below the final stage's own 10 ps target.

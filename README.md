@@ -2,38 +2,38 @@
 
 Bogan-FIE is the gradient-boosted forest inference engine of a tabular-inference card. One engine holds a model of up to 256 trees of depth 6 over 64 features of 8-bit bins, and scores batches of 64 samples at 32 node evaluations per cycle, a full batch every 3,584 cycles. It is written in SystemVerilog and implemented in ASAP7 at 1.0 GHz as two levels: the top `fie_engine` and the tree-cluster partition `fie_cluster`, which is hardened once and placed four times. The chip places `fie_engine` sixteen times.
 
-<img src="runs/fie_engine_closure3.png" alt="routed fie_engine" width="480">
+<img src="runs/fie_engine_closure4.png" alt="routed fie_engine" width="480">
 
-*The routed `fie_engine` of run top-closure-3 (765 x 236 um): the four `fie_cluster` copies as abstracts in a row, the ingest and feature buffers in the west column, the bus band along the south edge, the score output at the east edge.*
+*The routed `fie_engine` of run top-closure-4 (765 x 236 um): the four `fie_cluster` copies as abstracts in a row, the ingest and feature buffers in the west column, the bus band along the south edge, the score output at the east edge.*
 
-**Status: `fie_cluster` signed off; `fie_engine` in sign-off on a clean rebuild, release 1.0 not made yet.** RTL is frozen (Plan, section RTL freeze). A clean rebuild of both levels by one `make signoff` from commit db29c46 (runs/tenth-layout.rst) gave:
+**Status: both levels signed off from one clean rebuild; release 1.0 not made yet: the top's `--release` run had not ended at this commit.** RTL is frozen (Plan, section RTL freeze). One `make signoff` from a fresh checkout of commit db29c46 with an empty `build/` (runs/tenth-layout.rst) gave:
 
-- `fie_cluster` (run cluster-closure-3): SIGNOFF PASS with `--record` (28 checks, lock included) and with `--release` (29 checks) (runs/signoff-fie_cluster-closure3.txt, runs/signoff-release-fie_cluster-closure3.txt).
-- `fie_engine` (run top-closure-4): final stage +5.9 ps of setup at SS and +6.9 ps of hold at FF; its sign-off was still running at the time of this commit, every check that had ended passing. The own checks on its sign-off netlists and parasitics pass: flat timing (func setup +10.0 ps at SS, hold +8.7 ps at FF), SLVT share 4.17 %, outline and clocks, latency in all four placements, scan shift through all 21 chains, four-state reset.
-
-The table below still holds the figures of the previous closure build (top-closure-3, which failed sign-off on four checks, runs/ninth-layout.rst) until the sign-off of top-closure-4 ends.
+- `fie_cluster` (run cluster-closure-3): SIGNOFF PASS with `--record`, 28 checks (runs/signoff-fie_cluster-closure3.txt), and SIGNOFF PASS with `--release`, 29 checks (runs/signoff-release-fie_cluster-closure3.txt).
+- `fie_engine` (run top-closure-4): SIGNOFF PASS with `--record`, 29 checks (runs/signoff-fie_engine-closure4.txt).
+- The project's own checks on the signed-off netlists and parasitics (runs/checks-closure4.txt): flat timing, SLVT share, outline and clocks, latency in all four placements, scan shift through all 21 chains and the four-state reset simulation pass.
+- `signoff/pending` is empty.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | `fie_cluster` signed off: setup +234.0 ps (SS), hold +13.6 ps (FF); `fie_engine`: setup -6.6 ps (SS), not signed off; +3.6 ps with the fixes of 9c24065 on the same routed database | cluster-closure-2 sign-off; top-closure-3 sign-off and its ECO and final stage run again |
-| throughput | full batch every 3,584 cycles | 3,584 cycles (`bench_batch_cycles`, RTL) | cluster-closure-2 sign-off bench |
-| cluster size | about 21,000 cells, 12 macros | 13,722 cells synthesized, 12 macros | cluster-closure-2 |
-| top size | about 17,000 cells, 5 macros | 15,274 cells synthesized, 5 macros | top-closure-3 |
-| partition outline | 1.3:1, 54% starting utilization | 148.6 x 192.2 um (1.29:1, 28,568 um2 against the goal of 28,600), 54.1% as sized, 56% routed | cluster-closure-2 |
-| top outline | strip about 3:1, channels at most 12 um | 765 x 236 um (3.24:1), 11.95 um channels | own check, top-closure-3 |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.81% (VDD), 0.56% (VSS); top 1.69% (VSS), 1.44% (VDD) (estimates: the memories' power is typical only) | cluster-closure-2 and top-closure-3 sign-off |
-| scan | every chain shifts, `scan_out` known after reset | 21 chains shift through the flat routed netlist; `scan_out` known after reset | own checks, top-closure-3 |
-| SLVT share | at most 32% of cells | 4.70% in the routed top (1,349 cells), 0.00% in the routed partition, 1.29% over the chip | own check, top-closure-3 |
-| broadcast and leaf-return latency | at most 4 cycles, equal in all four placements | 4 and 4 edges in all four placements, flat routed netlist simulation | own check, top-closure-3 |
-| flat timing with parasitics | closed across both levels | open: setup -3.8 ps (func, SS) on `in_data[82]`, hold +3.0 ps (FF) | own check, top-closure-3 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | `fie_cluster`: setup +234.0 ps (SS), hold +13.6 ps (FF); `fie_engine`: setup +5.5 ps (SS), hold +8.0 ps (FF) | cluster-closure-3 and top-closure-4 sign-off, db29c46 |
+| throughput | full batch every 3,584 cycles | 3,584 cycles (`bench_batch_cycles`, RTL) | top-closure-4 sign-off bench, db29c46 |
+| cluster size | about 21,000 cells, 12 macros | 13,722 cells synthesized, 18,944 placed, 12 macros | cluster-closure-3, db29c46 |
+| top size | about 17,000 cells, 5 macros | 15,274 cells synthesized, 28,566 placed, 5 macros | top-closure-4, db29c46 |
+| partition outline | 1.3:1, 54% starting utilization | 148.6 x 192.2 um (1.29:1, 28,568 um2 against the goal of 28,600), 54.1% as sized, 56.5% routed | cluster-closure-3, db29c46 |
+| top outline | strip about 3:1, channels at most 12 um | 765 x 236 um (3.24:1, 180,529 um2 against the goal of 180,600), 11.95 um channels | own check and sign-off goals, top-closure-4, db29c46 |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.81% (VDD), 0.56% (VSS); top 1.44% (VDD), 1.69% (VSS) (estimates: the memories' power is typical only) | cluster-closure-3 and top-closure-4 sign-off, db29c46 |
+| scan | every chain shifts, `scan_out` known after reset | 21 chains shift through the flat routed netlist; every `scan_out` 0 after reset | own checks, top-closure-4, db29c46 |
+| SLVT share | at most 32% of cells | 4.17% in the routed top (1,192 cells), 0.00% in the routed partition, 1.14% over the chip | own check, top-closure-4, db29c46 |
+| broadcast and leaf-return latency | at most 4 cycles, equal in all four placements | 4 and 4 edges in all four placements, flat routed netlist simulation | own check, top-closure-4, db29c46 |
+| flat timing with parasitics | closed across both levels | closed: setup +10.0 ps (func, SS), hold +8.7 ps (FF), both modes pass | own check, top-closure-4, db29c46 |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 ## Hand-off views
 
-`make handoff` writes the views of both levels into `build/handoff/fie_cluster/` and `build/handoff/fie_engine/` from a complete build and reads each back (runs/handoff-views.rst): GDS, LEF abstract, Liberty at the slow, fast and typical corners, the final netlist, SPEF per corner, an SDC per mode and corner with every value resolved, and the limits file; for the engine also its netlist with the partition module, instantiated four times. It ran on top-eco-6 (runs/handoff-views.rst) and has not run on the current build, whose top is not signed off. The chip-level facts (outline, pins, supply straps and bumps, clock insertion, resets, port budgets, scan) are in Integration, and the top-level buses in Bus plan.
+`make handoff` writes the views of both levels into `build/handoff/fie_cluster/` and `build/handoff/fie_engine/` from a complete build and reads each back (runs/handoff-views.rst): GDS, LEF abstract, Liberty at the slow, fast and typical corners, the final netlist, SPEF per corner, an SDC per mode and corner with every value resolved, and the limits file; for the engine also its netlist with the partition module, instantiated four times. It ran on the signed-off build of db29c46 (cluster-closure-3 and top-closure-4), and its read-back check was running when this was written. The chip-level facts (outline, pins, supply straps and bumps, clock insertion, resets, port budgets, scan) are in Integration, and the top-level buses in Bus plan.
 
 ## Layout of the repository
 
