@@ -147,10 +147,20 @@ def main():
         endpoints[session] = read_endpoints(folder)
         boundary[session] = read_boundary(folder)
 
-    names = sorted(endpoints["func_slow"])
-    for session in SESSIONS[1:]:
-        if sorted(endpoints[session]) != names:
-            fail(f"{session} lists other endpoints than func_slow")
+    # The modes may differ in endpoints: scan_out ports are endpoints only in
+    # shift, and their gates' inputs only in func. The corners of one mode
+    # must agree.
+    for mode in ("func", "shift"):
+        if sorted(endpoints[f"{mode}_slow"]) != sorted(endpoints[f"{mode}_fast"]):
+            fail(f"{mode}_fast lists other endpoints than {mode}_slow")
+    names = sorted(set(endpoints["func_slow"]) | set(endpoints["shift_slow"]))
+    mode_only = []
+    for session in SESSIONS:
+        missing = [name for name in names if name not in endpoints[session]]
+        if missing and session.endswith("_slow"):
+            mode_only.append(f"{len(missing)} endpoints not in {session[:-5]}")
+        for name in missing:
+            endpoints[session][name] = (math.inf, math.inf)
 
     # buses
     negative = False
@@ -175,7 +185,9 @@ def main():
                 check = "setup" if index == 0 else "hold"
                 details.append(f"{bus}, func {session[5:]} {check}: {text(slack)} at {name}")
         if cells[0] == "-" and cells[1] == "-":
-            fail(f"{bus}: no endpoint is constrained in func")
+            if cells[2] == "-" and cells[3] == "-":
+                fail(f"{bus}: no endpoint is constrained in func or shift")
+            details.append(f"{bus}: constrained in shift only")
         timed = sum(1 for member in members if endpoints["shift_slow"][member][0] != math.inf)
         lines.append(f"{bus:<23} {len(members):>9}  {cells[0]:>13}  {cells[1]:>12}  {cells[2]:>14}  {cells[3]:>13}"
                      f"  {timed:>14}")
@@ -201,6 +213,7 @@ def main():
         lines.extend(details)
 
     lines.append("")
+    lines.extend(mode_only)
     for session in SESSIONS:
         values = endpoints[session].values()
         timed = sum(1 for setup, _ in values if setup != math.inf)

@@ -31,7 +31,7 @@ A session passes when setup and hold WNS are at least 0 and no loaded net lacks 
     CLUSTER_NETLIST=build/fie_cluster/6_final.v CLUSTER_SPEF=build/fie_cluster/6_final.spef \
     OUT=build/checks/flat checks/timing/flat.sh
 
-`bus_slack.py OUT` reads the worst setup and hold slack of every endpoint (`endpoints.txt`) and of the paths through each partition port group (`boundary.txt`) from those session folders, and prints them by top-level bus and by port group. It exits 2 when a file is missing or cut short, or a bus matches no endpoint or another count than the RTL gives, and 1 on a negative slack.
+`bus_slack.py OUT` reads the worst setup and hold slack of every endpoint (`endpoints.txt`) and of the paths through each partition port group (`boundary.txt`) from those session folders, and prints them by top-level bus and by port group. The two corners of a mode must list the same endpoints; the modes may differ, since each `scan_out` port is an endpoint only in `shift` and its gate's input only in `func`, and a bus constrained only in `shift` (the scan chains) is listed as such. It exits 2 when a file is missing or cut short, when the corners of a mode disagree, or when a bus matches no endpoint, another count than the RTL gives, or no constrained endpoint in either mode, and 1 on a negative slack.
 
 ## SLVT share
 
