@@ -9,13 +9,14 @@ ring. Each partition takes its 538 ``bcast_`` inputs and gives its 20
 ``leaf_`` outputs on its south edge, above its S1 and its first leaf
 station, so a bus meets a partition only where it starts or ends in it.
 
-The figures in this manual come from run top-eco-6. They were read from
-the top's final database, the partition's final database of run
-cluster-route-5, and the netlists and parasitics of both levels as the
-sign-off run exported them. They are to be replaced by the release build's
-figures, made with the command given under Making the figures. Positions
-are cell centres in um from the die's lower-left corner, and a station is
-given by the range of its registers, pins or macros. Widths are in bits.
+The figures in this manual come from run top-closure-4, the top built on
+the partition's run cluster-closure-3, both from commit db29c46. They were
+read from the top's and the partition's final databases and from the
+netlists and parasitics of both levels as the sign-off runs exported them.
+Both passed sign-off with ``--record`` and with ``--release`` (release
+1.0). Positions are cell centres in um from the die's lower-left
+corner, and a station is given by the range of its registers, pins or
+macros. Widths are in bits.
 
 Buses and stations
 ------------------
@@ -30,104 +31,104 @@ Buses and stations
        ``in_last``)
      - 275
      - #. west pins (x 0, y 2 to 234)
-       #. the ingest's entry registers, 549 (x 41 to 129, y 20 to 215)
+       #. the ingest's entry registers, 549 (x 41 to 129, y 18 to 212)
    * - ``in_ready``
      - 1
      - #. ingest register (2, 3)
        #. west pin (0, 2)
    * - feature write
      - 256 data and the write enables
-     - #. entry registers, 512 (x 41 to 61, y 22 to 215)
+     - #. entry registers, 512 (x 41 to 60, y 22 to 212)
        #. the four feature buffers (x 18, y 59 to 203)
    * - feature read
      - 2 x 512
-     - #. feature address register, 8 (x 73 to 129, y 31 to 33)
+     - #. feature address register, 8 (x 69 to 129, y 27 to 33)
        #. feature buffers
-       #. S0 feature registers, 513 (x 53 to 129, y 28 to 112)
+       #. S0 feature registers, 513 (x 54 to 129, y 29 to 112)
    * - model load data
      - 256
-     - #. the sequencer's load-data register (x 47 to 66, y 31 to 77)
-       #. the feature buffer's load-data register (x 50 to 69, y 30 to 74)
-       #. S0 feature registers (x 53 to 80, y 29 to 112)
+     - #. the sequencer's load-data register (x 47 to 65, y 31 to 77)
+       #. the feature buffer's load-data register (x 49 to 68, y 31 to 73)
+       #. S0 feature registers (x 54 to 82, y 29 to 112)
    * - broadcast trunk
      - 512 features, 23 command fields, 4 load enables, 2 valids
-     - #. issue register, 28 (x 407 to 438, y 23 to 29)
-       #. stage 1, 28 (x 406 to 434, y 22 to 29)
-       #. S0 command, 24 (x 408 to 435, y 24 to 30), and S0 features as
+     - #. issue register, 28 (x 423 to 449, y 25 to 30)
+       #. stage 1, 28 (x 423 to 448, y 26 to 31)
+       #. S0 command, 24 (x 425 to 450, y 26 to 31), and S0 features as
           above
        #. the S1 of each partition, 26 command and 512 feature registers,
           all at y 26 to 33. For ``u_cluster0`` the command registers lie
-          at x 175 to 407 and the feature registers at x 133 to 224, for
-          ``u_cluster1`` at 329 to 407 and 294 to 376, for ``u_cluster2``
-          at 445 to 495 and 448 to 559, and for ``u_cluster3`` at 440 to
-          621 and 434 to 692.
+          at x 175 to 424 and the feature registers at x 132 to 235, for
+          ``u_cluster1`` at 328 to 425 and 291 to 376, for ``u_cluster2``
+          at 447 to 496 and 449 to 544, and for ``u_cluster3`` at 447 to
+          621 and 453 to 691.
    * - partition inputs
      - 4 x 538
      - #. each S1, as above
        #. the partition's ``bcast_`` pins at y 36, at x 137 to 212, 297 to
           372, 458 to 533 and 618 to 693 for ``u_cluster0`` to
           ``u_cluster3``
-       #. its input registers, 538, at y 38 to 114 (most near y 45), at x
-          149 to 199, 309 to 360, 470 to 520 and 630 to 681
+       #. its input registers, 538, at y 38 to 115 (most near y 45), at x
+          148 to 199, 309 to 360, 469 to 520 and 630 to 681
    * - leaf return
      - 4 x 20
      - #. the partition's ``leaf_sum`` and ``leaf_valid`` registers, at y
-          75 to 80 and x 176 to 181, 337 to 342, 497 to 503 and 658 to 663
+          75 to 80 and x 175 to 179, 335 to 340, 496 to 500 and 656 to 661
           for ``u_cluster0`` to ``u_cluster3``
        #. its ``leaf_`` pins at y 36, at x 175 to 177, 335 to 338, 496 to
           498 and 656 to 659
-       #. leaf station 1, at x 181 to 206, 334 to 342, 494 to 553 and 650
-          to 659
-       #. leaf station 2, at x 193 to 310, 340 to 349, 535 to 559 and 640
-          to 652
-       #. leaf station 3, at x 311 to 376, 347 to 356, 553 to 563 and 623
-          to 646
-       #. the accumulator's input register, at x 359 to 633 (with the item
-          counter), 357 to 375, 566 to 609 and 614 to 639
+       #. leaf station 1, at x 179 to 209, 335 to 343, 492 to 567 and 647
+          to 658
+       #. leaf station 2, at x 196 to 308, 340 to 350, 564 to 574 and 641
+          to 651
+       #. leaf station 3, at x 313 to 373, 348 to 357, 569 to 579 and 614
+          to 647
+       #. the accumulator's input register, at x 360 to 633 (with the item
+          counter), 358 to 376, 591 to 600 and 612 to 636
 
        The stations and input registers lie at y 25 to 33.
    * - tag write
      - 24
-     - #. ingest head, 39 (x 66 to 438, y 20 to 31)
-       #. the accumulator's tag register, 24 (x 437 to 732, y 28 to 33)
+     - #. ingest head, 39 (x 72 to 469, y 18 to 29)
+       #. the accumulator's tag register, 24 (x 422 to 707, y 24 to 33)
        #. score memory (760, 50)
    * - accumulator busy
      - 2
      - #. the accumulator's item counter and its sum valid and item
-          registers, 19 (x 626 to 746, y 27 to 39)
-       #. the ingest's copy of busy (605, 30)
+          registers, 19 (x 623 to 750, y 27 to 38)
+       #. the ingest's copy of busy (589, 29)
    * - batch base and count (``leaf_base``, ``leaf_bank``, ``leaf_count``)
      - 40
-     - #. the sequencer's leaf registers (x 598 to 741, y 29 to 36)
-       #. the accumulator's score add, 32 (x 733 to 748, y 30 to 43), and
-          the score output's read registers, 8 (x 606 to 749, y 30 to 39)
+     - #. the sequencer's leaf registers (x 582 to 745, y 28 to 33)
+       #. the accumulator's score add, 32 (x 734 to 752, y 33 to 43), and
+          the score output's read registers, 8 (x 602 to 750, y 30 to 40)
    * - batch done (``batch_done``, ``batch_done_bank``, ``scores_read``)
      - 3
-     - #. score output registers (x 614 to 718, y 30 to 33)
-       #. registers in the sequencer, ingest and ring, 6 (x 441 to 651,
-          y 26 to 31)
+     - #. score output registers (x 610 to 736, y 31 to 32)
+       #. registers in the sequencer, ingest and ring, 6 (x 454 to 665,
+          y 28 to 32)
    * - configuration shadow
      - 33
-     - #. ring shadow (x 709 to 730, y 26 to 32)
-       #. the sequencer's batch base (x 709 to 733, y 27 to 33)
+     - #. ring shadow (x 711 to 734, y 26 to 32)
+       #. the sequencer's batch base (x 710 to 736, y 27 to 33)
    * - error flags
      - 2
-     - #. the ingest's error registers (x 137 and 634, y 29)
-       #. the ring's error registers (647, 28 to 29)
+     - #. the ingest's error registers (x 134 and 649, y 29)
+       #. the ring's error registers (x 683 to 684, y 30)
    * - score stream (``score_valid``, ``score_ready``, ``score_value``,
        ``score_tag``)
      - 50
-     - #. score output registers, 49 (x 723 to 752, y 33 to 55)
+     - #. score output registers, 49 (x 726 to 753, y 33 to 54)
        #. east pins (x 765, y 37 to 95)
    * - ring and resets (``ring_in``, ``ring_out``, ``ring_shift``,
        ``ring_update``, ``rst_n``, ``ring_rst_n``)
      - 6
      - #. south pins at the west end (x 5 to 35, y 0)
-       #. ring registers and reset synchronizers, 140 (x 627 to 731, y 22
-          to 31)
+       #. ring registers and reset synchronizers, 140 (x 628 to 731, y 24
+          to 32)
    * - partition reset
      - 1, to 4 pins
-     - #. reset register (408, 30)
+     - #. reset register (423, 31)
        #. the partitions' ``rst_n`` pins (x 174 to 656, y 36)
    * - scan chains
      - 21 in, 21 out
@@ -141,12 +142,12 @@ Buses and stations
 
 The placer did not keep the order of the specification's floorplan (Plan,
 section Top) everywhere. The sequencer's issue register, stage 1 and the S0
-command registers sit in the middle of the band at x = 407 to 438 um,
+command registers sit in the middle of the band at x = 423 to 450 um,
 while the S0 feature registers stay at the west end. The ring's registers
-sit at x = 627 to 731 um, while its pins are at the west end. The leaf
+sit at x = 628 to 731 um, while its pins are at the west end. The leaf
 stations of ``u_cluster1`` to ``u_cluster3`` bunch below their partitions,
-and the accumulator's input registers spread along the band from x = 357
-to 639 um. The latencies are the same in all four placements even so
+and the accumulator's input registers spread along the band from x = 358
+to 636 um. The latencies are the same in all four placements even so
 (Fixed latencies).
 
 Routed layers
@@ -172,189 +173,189 @@ routed wire, without vias.
      - M6
      - M7
    * - ingest stream
-     - 2,919
-     - 27,772
-     - 7,337
-     - 7,545
-     - 4,207
-     - 1,607
-     - 6,680
-     - 396
+     - 2,958
+     - 32,113
+     - 9,245
+     - 8,907
+     - 4,401
+     - 2,307
+     - 6,919
+     - 334
    * - ``in_ready``
-     - 5
-     - 143
-     - 52
-     - 48
-     - 40
      - 3
+     - 143
+     - 54
+     - 47
+     - 40
+     - 2
      - 0
      - 0
    * - feature write
-     - 2,477
-     - 96,919
-     - 9,976
-     - 41,203
-     - 12,342
-     - 24,819
-     - 2,843
-     - 5,737
+     - 2,334
+     - 104,829
+     - 13,596
+     - 45,240
+     - 12,050
+     - 24,246
+     - 3,073
+     - 6,624
    * - feature read
-     - 2,519
-     - 90,718
-     - 9,796
-     - 23,158
-     - 15,578
-     - 24,824
-     - 4,645
-     - 12,717
+     - 2,539
+     - 91,374
+     - 9,979
+     - 23,978
+     - 15,193
+     - 25,042
+     - 5,044
+     - 12,137
    * - model load data
-     - 1,124
-     - 4,505
-     - 1,493
-     - 2,421
-     - 523
-     - 32
-     - 12
-     - 24
+     - 971
+     - 4,584
+     - 1,409
+     - 2,531
+     - 573
+     - 48
+     - 4
+     - 19
    * - broadcast trunk
-     - 6,201
-     - 370,060
-     - 119,163
-     - 55,517
-     - 108,545
-     - 13,333
-     - 72,891
-     - 611
+     - 6,526
+     - 375,313
+     - 123,295
+     - 56,204
+     - 108,734
+     - 16,168
+     - 70,521
+     - 390
    * - partition inputs
-     - 4,484
-     - 46,308
-     - 12,455
-     - 12,384
-     - 12,732
-     - 2,958
-     - 5,739
-     - 40
+     - 4,423
+     - 47,073
+     - 12,464
+     - 13,080
+     - 13,318
+     - 2,951
+     - 5,252
+     - 8
    * - leaf return
-     - 1,204
-     - 12,217
-     - 5,910
-     - 2,936
-     - 2,780
-     - 290
-     - 301
-     - 0
+     - 1,199
+     - 12,142
+     - 5,220
+     - 2,730
+     - 3,003
+     - 299
+     - 885
+     - 4
    * - tag write
-     - 202
-     - 10,956
-     - 4,096
-     - 1,731
-     - 3,387
-     - 273
-     - 1,470
+     - 158
+     - 3,475
+     - 1,775
+     - 637
+     - 823
+     - 51
+     - 189
      - 0
    * - accumulator busy
-     - 7
-     - 163
-     - 97
-     - 40
-     - 27
-     - 0
-     - 0
+     - 14
+     - 612
+     - 183
+     - 100
+     - 162
+     - 13
+     - 154
      - 0
    * - batch base and count
-     - 80
-     - 499
-     - 275
-     - 123
-     - 101
-     - 1
+     - 60
+     - 620
+     - 277
+     - 151
+     - 192
+     - 0
      - 0
      - 0
    * - batch done
-     - 22
-     - 822
-     - 330
-     - 146
-     - 205
-     - 15
-     - 128
+     - 12
+     - 713
+     - 314
+     - 93
+     - 184
+     - 30
+     - 92
      - 0
    * - configuration shadow
-     - 86
-     - 943
-     - 321
-     - 127
-     - 494
-     - 0
-     - 0
+     - 57
+     - 932
+     - 420
+     - 151
+     - 155
+     - 26
+     - 181
      - 0
    * - error flags
      - 9
-     - 621
-     - 120
-     - 72
-     - 275
-     - 29
-     - 125
+     - 715
+     - 210
+     - 94
+     - 175
+     - 37
+     - 199
      - 0
    * - score stream
-     - 153
-     - 2,166
-     - 401
-     - 942
-     - 477
-     - 79
-     - 265
+     - 152
+     - 2,174
+     - 546
+     - 998
+     - 319
+     - 38
+     - 273
      - 1
    * - ring and resets
      - 65
-     - 4,397
-     - 2,841
-     - 195
-     - 867
-     - 52
-     - 440
+     - 4,628
+     - 2,671
+     - 388
+     - 1,018
+     - 67
+     - 482
      - 2
    * - partition reset
-     - 4
-     - 554
-     - 19
-     - 25
-     - 315
-     - 35
-     - 160
+     - 3
+     - 553
+     - 46
+     - 6
+     - 202
+     - 60
+     - 239
      - 0
    * - scan chains
-     - 117
-     - 2,988
-     - 771
-     - 1,272
-     - 164
-     - 288
-     - 490
-     - 3
+     - 131
+     - 4,449
+     - 1,804
+     - 1,135
+     - 296
+     - 444
+     - 763
+     - 7
    * - ``scan_en``
-     - 306
-     - 8,917
-     - 2,677
-     - 4,396
-     - 1,357
-     - 169
-     - 317
-     - 1
+     - 332
+     - 11,271
+     - 4,242
+     - 4,347
+     - 1,802
+     - 252
+     - 578
+     - 50
    * - all signal nets of the top
      -
-     - 739,608
-     - 201,264
-     - 167,518
-     - 178,317
-     - 69,874
-     - 103,062
-     - 19,573
+     - 767,166
+     - 214,666
+     - 176,094
+     - 181,386
+     - 73,557
+     - 101,749
+     - 19,715
 
 The band's east-west runs use M2 as much as M4 and M6, and M2 carries a
-third of the broadcast trunk. Of the top's 19,573 um of signal wire on M7,
-19,386 um lie in the west block over the feature buffers, and none over
+third of the broadcast trunk. Of the top's 19,715 um of signal wire on M7,
+19,535 um lie in the west block over the feature buffers, and none over
 the partitions.
 
 Feedthroughs
@@ -364,8 +365,8 @@ No bus has a feedthrough, and none is needed. Every station of the top
 lies in the band, the west block or the east block, and every partition
 pin is on the partition's south edge facing the band, so no bus has a
 reason to cross a partition. The strip north of the partitions (y = 228.2
-to 236 um) holds no station, and the placer used only its west end, for
-13 repeaters at x = 102 to 122 um.
+to 236 um) holds no station, and the placer used only its west end, above
+``u_cluster0``, for 94 repeaters at x = 101 to 249 um.
 
 Each partition's abstract blocks M1 to M6 from x = 1.08 to 147.53 um of
 its 148.6 um width. The top's routed signal wire inside that area, more
@@ -384,9 +385,9 @@ centres. Tracks are the horizontal tracks of the band's height on the
 layers that carry the crossings (M2, M4 and M6), less those under supply
 rails and straps. The busiest cut lies below the middle of ``u_cluster0``,
 under its S1 and pin window, where the whole trunk still runs east, with
-753 nets on 2,071 free tracks. The specification planned
-about 650 signals at the busiest cut against 1,312 tracks on M4 and M6
-(Plan, section Top). The band is at most 36% used at any cut.
+768 nets on 2,071 free tracks. The specification planned about 650 signals
+at the busiest cut against 1,312 tracks on M4 and M6 (Plan, section Top).
+The band is at most 37% used at any cut.
 
 .. list-table::
    :header-rows: 1
@@ -398,76 +399,76 @@ about 650 signals at the busiest cut against 1,312 tracks on M4 and M6
      - M6 nets / free tracks
      - nets per free track
    * - 99.79
-     - 573
-     - 282 / 812
-     - 178 / 750
-     - 113 / 509
-     - 28%
+     - 611
+     - 270 / 812
+     - 183 / 750
+     - 158 / 509
+     - 30%
    * - 174.10
-     - 753
-     - 316 / 812
-     - 262 / 750
-     - 180 / 509
-     - 36%
+     - 768
+     - 317 / 812
+     - 269 / 750
+     - 182 / 509
+     - 37%
    * - 248.40
-     - 635
-     - 263 / 812
-     - 217 / 750
-     - 155 / 509
+     - 652
+     - 268 / 812
+     - 239 / 750
+     - 145 / 509
      - 31%
    * - 260.35
-     - 636
-     - 281 / 812
-     - 204 / 750
+     - 649
+     - 290 / 812
+     - 208 / 750
      - 151 / 509
      - 31%
    * - 334.66
-     - 693
-     - 257 / 812
-     - 274 / 750
+     - 697
+     - 264 / 812
+     - 266 / 750
      - 169 / 509
-     - 33%
+     - 34%
    * - 408.96
-     - 653
-     - 260 / 812
-     - 249 / 750
-     - 145 / 509
-     - 32%
+     - 650
+     - 280 / 812
+     - 247 / 750
+     - 124 / 509
+     - 31%
    * - 420.91
-     - 648
-     - 256 / 812
-     - 241 / 750
-     - 151 / 509
+     - 642
+     - 280 / 812
+     - 234 / 750
+     - 128 / 509
      - 31%
    * - 495.22
-     - 679
-     - 266 / 812
-     - 270 / 750
-     - 147 / 509
+     - 682
+     - 264 / 812
+     - 259 / 750
+     - 160 / 509
      - 33%
    * - 569.52
-     - 659
-     - 268 / 812
-     - 233 / 750
-     - 159 / 509
+     - 664
+     - 280 / 812
+     - 234 / 750
+     - 152 / 509
      - 32%
    * - 581.47
-     - 655
-     - 275 / 812
-     - 225 / 750
-     - 155 / 509
-     - 32%
+     - 647
+     - 268 / 812
+     - 229 / 750
+     - 151 / 509
+     - 31%
    * - 655.78
-     - 428
-     - 163 / 812
-     - 168 / 750
-     - 97 / 509
+     - 427
+     - 170 / 812
+     - 175 / 750
+     - 83 / 509
      - 21%
    * - 730.08
-     - 140
-     - 53 / 812
-     - 76 / 750
-     - 13 / 509
+     - 152
+     - 77 / 812
+     - 70 / 750
+     - 7 / 509
      - 7%
 
 The band holds 933 M2, 750 M4 and 563 M6 tracks (2,246). The M2 rails of
@@ -483,7 +484,8 @@ top with its four partitions linked flat, each level with its extracted
 parasitics, at SS and FF in ``func`` and ``shift``. A bus's slack is the
 worst over the endpoints where it ends, which are the data inputs of its
 stations after the first or its output pins. Setup is at SS and hold at
-FF, in ps.
+FF, in ps. The ``scan_out`` ports are endpoints only in ``shift``, since
+each is gated by ``scan_en``, so the scan chains have no ``func`` figure.
 
 .. list-table::
    :header-rows: 1
@@ -497,149 +499,151 @@ FF, in ps.
      - timed in ``shift``
    * - ingest stream
      - 549
-     - 4.6
-     - 10.9
-     - 9,004.8
-     - 15.6
+     - 10.0
+     - 9.0
+     - 9,010.0
+     - 9.0
      - 549
    * - ``in_ready``
      - 1
-     - 70.3
-     - 108.5
-     - 9,070.1
-     - 103.8
+     - 154.5
+     - 74.7
+     - 9,154.5
+     - 74.7
      - 1
    * - feature write (estimate)
      - 1,028
-     - 38.2
-     - 13.1
-     - 9,038.2
-     - 13.1
+     - 21.0
+     - 10.2
+     - 9,021.0
+     - 10.2
      - 1,028
    * - feature read (estimate)
      - 543
-     - 34.9
-     - 19.4
-     - 9,034.9
-     - 21.2
-     - 31
+     - 38.6
+     - 19.5
+     - 9,038.6
+     - 19.5
+     - 543
    * - model load data
      - 514
-     - 51.3
-     - 15.4
-     - 9,246.0
-     - 122.2
-     - 2
+     - 38.3
+     - 14.2
+     - 9,038.3
+     - 14.2
+     - 514
    * - broadcast trunk
      - 2,208
-     - 13.1
-     - 27.0
-     - 9,081.1
-     - 27.0
-     - 160
+     - 10.9
+     - 31.6
+     - 9,010.9
+     - 31.6
+     - 2,208
    * - partition inputs
      - 2,152
-     - 344.5
-     - 3.6
-     - 9,378.2
-     - 38.6
-     - 8
+     - 268.5
+     - 25.4
+     - 9,268.5
+     - 25.4
+     - 2,152
    * - leaf return
      - 317
-     - 218.9
-     - 9.2
-     - 9,218.9
-     - 9.2
+     - 208.1
+     - 16.9
+     - 9,208.1
+     - 16.9
      - 317
    * - tag write
      - 24
-     - 54.9
-     - 11.1
-     - 9,054.9
-     - 11.1
+     - 13.0
+     - 15.2
+     - 9,013.0
+     - 15.2
      - 24
    * - accumulator busy
      - 1
-     - 270.6
-     - 58.3
-     - 9,270.6
-     - 58.3
+     - 253.4
+     - 62.3
+     - 9,253.4
+     - 62.3
      - 1
    * - batch base and count
      - 40
-     - 151.5
-     - 14.3
-     - 9,151.5
-     - 14.3
+     - 149.5
+     - 21.6
+     - 9,149.5
+     - 21.6
      - 40
    * - batch done
      - 6
-     - 30.8
-     - 36.2
-     - 9,030.8
-     - 36.2
+     - 59.4
+     - 32.8
+     - 9,059.4
+     - 32.8
      - 6
    * - configuration shadow
      - 32
-     - 13.7
-     - 14.3
-     - 9,013.7
-     - 14.3
+     - 11.5
+     - 14.9
+     - 9,011.5
+     - 14.9
      - 32
    * - error flags
      - 2
-     - 324.8
-     - 13.8
-     - 9,324.8
-     - 13.8
+     - 261.4
+     - 27.8
+     - 9,261.4
+     - 27.8
      - 2
    * - score stream
      - 98
-     - 29.2
-     - 13.6
-     - 9,029.4
-     - 13.6
+     - 48.3
+     - 22.7
+     - 9,048.3
+     - 22.7
      - 98
    * - ring and resets
      - 69
-     - 391.7
-     - 14.5
-     - 391.7
-     - 45.7
-     - 5
+     - 216.4
+     - 17.4
+     - 216.4
+     - 17.4
+     - 69
    * - partition reset
      - 1
-     - 462.3
-     - 202.4
-     - 9,462.3
-     - 202.4
+     - 515.5
+     - 178.8
+     - 9,515.5
+     - 178.8
      - 1
    * - scan chains (at the scan-out pins)
      - 21
-     - 306.7
-     - 59.7
-     - 4,406.9
-     - 55.0
-     - 5
+     - not timed
+     - not timed
+     - 4,465.9
+     - 76.8
+     - 21
 
-The worst setup in ``func`` is the ingest stream's, 4.6 ps at
-``u_ingest.entry_data[192]_reg`` from ``in_data[192]``, which is also the
-flat run's worst. The tightest hold on a bus is 3.6 ps, on
-``bcast_feat[1798]_reg`` into ``u_cluster0/feat_q[262]_reg``. The flat
-run's worst hold in ``func`` (3.0 ps) is on a scan input of the ingest's
-entry registers and belongs to no bus. The feature buffers and the score
-memory are timed with their typical-only views at both corners, so the
-slacks of the feature write and feature read are estimates.
+The worst setup in ``func`` is the ingest stream's, 10.0 ps at
+``u_ingest.entry_data[168]_reg`` from ``in_data[168]``, which is also the
+flat run's worst. The tightest hold on a bus is also the ingest stream's,
+9.0 ps at ``u_ingest.entry_data[174]_reg`` from ``in_data[174]``. The flat
+run's worst hold in ``func`` (8.7 ps) is on a scan input of a leaf station
+register (``bcast_feat[932]_reg`` into ``return_sum[111]_reg``) and belongs
+to no bus. The feature buffers and the score memory are timed with their
+typical-only views at both corners, so the slacks of the feature write and
+feature read are estimates.
 
-In ``shift`` the flat sessions constrain only 4,932 of the 30,606
-endpoints. With ``scan_en`` at 1 the conditions in the flip-flops' timing
-views turn most data checks off, as intended. The scan inputs of 8,271 of
-the 9,701 flip-flops have no timed path either, among them those of the
-S0 feature registers, which run on the gated clock of S0, and those of
-every partition register. No path through the partitions' scan pins is
-timed. The cause was not found. The ``shift`` columns cover only the
-endpoints counted in the last column, and the flat check's pass in
-``shift`` rests on the same subset.
+In ``shift`` the flat sessions constrain 30,321 of the 30,596 endpoints,
+and in ``func`` 30,300. The check reads run-time copies of the kit's SEQ
+Liberty files with the clock gates' CLK to GCLK ``when`` condition left
+out, as sign-off does, so the registers behind the clock gates are timed in
+``shift`` as well. The 21 more in ``shift`` are the ``scan_out`` ports.
+Each ``scan_out`` is its chain's last output gated by ``scan_en``, and in
+``func`` the case analysis of ``scan_en`` = 0 holds the gate's output at 0.
+The gate's A pin is then an endpoint without a constraint, and the port is
+not timed in ``func``, which is why the scan chains have no ``func``
+figures.
 
 Partition port budgets
 ----------------------
@@ -702,34 +706,36 @@ path through each port group of each copy, in ``func``:
      - ``scan_in*`` setup / hold
      - ``scan_out*`` setup / hold
    * - ``u_cluster0``
-     - 366.9 / 3.6
-     - 524.6 / 33.7
-     - 352.5 / 185.3
-     - 331.1 / 10.3
-     - 306.7 / 93.4
+     - 268.5 / 25.4
+     - 591.5 / 27.6
+     - 339.2 / 214.6
+     - 306.4 / 23.3
+     - not timed
    * - ``u_cluster1``
-     - 501.0 / 14.2
-     - 551.4 / 25.2
-     - 393.7 / 157.0
-     - 318.6 / 19.0
-     - 321.1 / 83.9
+     - 471.2 / 44.1
+     - 608.8 / 19.9
+     - 408.2 / 168.8
+     - 297.6 / 33.0
+     - not timed
    * - ``u_cluster2``
-     - 508.2 / 8.2
-     - 496.4 / 17.7
-     - 486.7 / 107.7
-     - 319.0 / 19.6
-     - 322.2 / 82.2
+     - 493.8 / 28.3
+     - 513.6 / 20.3
+     - 401.9 / 170.4
+     - 303.0 / 24.6
+     - not timed
    * - ``u_cluster3``
-     - 344.5 / 17.4
-     - 554.5 / 29.6
-     - 373.5 / 197.2
-     - 325.5 / 16.0
-     - 316.7 / 86.7
+     - 313.3 / 49.7
+     - 594.2 / 38.1
+     - 288.7 / 252.3
+     - 308.3 / 26.8
+     - not timed
 
 Setup is at SS and hold at FF, in ps. Every path across the boundary has
-at least 306.7 ps of setup left, so the top and the partition together use
-well under the cycle on these hops. Hold is the binding side, with 3.6 ps
-on the ``bcast_`` inputs of ``u_cluster0``.
+at least 268.5 ps of setup left, so the top and the partition together use
+well under the cycle on these hops. Hold is the binding side, with 19.9 ps
+on the ``leaf_`` outputs of ``u_cluster1``. The ``scan_out`` pins are not
+timed in ``func`` (Flat slack by bus). In ``shift`` their groups keep at
+least 9,391.3 ps of setup and 76.8 ps of hold.
 
 Fixed latencies
 ---------------
@@ -764,13 +770,14 @@ simulation does not probe that path on its own, and it is covered by the
 
 The issue register reaches the S0 command registers in 2 edges. These
 counts come from the trace of the latency simulation that the project's
-own checks ran on top-eco-6's signed-off netlists, analysed again for this
-manual. The simulation itself was not run again.
+own checks ran on the netlists that sign-off exported for top-closure-4 and
+cluster-closure-3, analysed again for this manual. The simulation itself
+was not run again.
 
 Making the figures
 ------------------
 
-One command makes every figure above. Its inputs are the final databases,
+One command makes the figures above. Its inputs are the final databases,
 netlists and parasitics of a build, and it writes its report to
 ``OUT/bus_report.txt``.
 
@@ -808,6 +815,28 @@ netlists and parasitics of a build, and it writes its report to
      - ``latency.txt``
 
 The command exits 2 when a step cannot run or its output is incomplete,
-and 1 when the flat timing, a bus or the latency misses its limit. For
-top-eco-6 it ran with ``LATENCY_TRACE`` set to the trace of the own
-checks' latency simulation, and took about 3 minutes on one thread.
+and 1 when the flat timing, a bus or the latency misses its limit.
+
+For top-closure-4 it ran with ``LATENCY_TRACE`` set to the trace of the
+own checks' latency simulation and with ``FLAT_JOBS=4``, beside the top's
+``--release`` run, and passed (exit 0). Its first run on this build, with
+bus_slack.py of db29c46, stopped at the slack step with status 2:
+
+.. code-block:: text
+
+   bus_slack: shift_slow lists other endpoints than func_slow
+   bus_report: bus_slack.py failed, see OUT/slack.log
+
+bus_slack.py then required the four flat sessions to list the same
+endpoints. Since the ``scan_out`` gates came in, the 21 ``scan_out`` ports
+are endpoints in ``shift`` only and the gates' inputs in ``func`` only.
+bus_slack.py now requires equal endpoints only between the two corners of
+a mode and lists a bus constrained in ``shift`` only as such. A bus with
+no constrained endpoint in either mode, or one whose pattern matches no
+endpoint, still stops it with status 2. The figures above are those of
+the passing run.
+
+The report gives no split of the M7 wire by area and no cell count north of
+the partitions. The M7 wire west of ``u_cluster0``, the repeaters in the
+north strip and the wires in the partitions' side strips were read from the
+top's final database in a separate ``openroad`` session.

@@ -9,11 +9,13 @@ block with its supply grid up to M9. Its behaviour at the ports is given in
 Interface and its design in Plan. This manual gives what the chip needs to
 place, feed, clock, reset, time and test it.
 
-Unless another run is named, figures come from the top's run top-eco-6,
-built on the partition's run cluster-route-5, and from the sign-off of each.
-Both passed sign-off. The figures will be renewed on the release build. The
-memories have typical-only views, and every figure that rests on them is
-marked as an estimate.
+Unless another run is named, figures come from the top's run
+top-closure-4, built on the partition's run cluster-closure-3 (both from
+commit db29c46), and from the sign-off of each. cluster-closure-3 passed
+sign-off with ``--record`` and with ``--release``, and so did top-closure-4
+(29 and 30 checks). This build is release 1.0. The memories have
+typical-only views, and every figure that rests on them is marked as an
+estimate.
 
 Outline and pins
 ----------------
@@ -22,7 +24,7 @@ Outline and pins
    :header-rows: 1
 
    * - item
-     - value (top-eco-6)
+     - value (top-closure-4)
    * - outline
      - 765.018 x 235.98 um, 180,528.9 um2
    * - rows
@@ -130,9 +132,8 @@ out by the fixed direction of every layer. A mirrored copy keeps the
 directions, but it moves the pins and straps against the chip's tracks and
 bump map, and no mirrored copy has been analysed.
 
-A trial abstract of top-eco-6, written as the flow writes the partition's,
-blocks M1 to M9 over the full width from the south edge to 1.06 um below
-the north edge. The chip therefore routes nothing across the engine and
+The abstract that ``make handoff`` wrote for top-closure-4 blocks M1 to M9
+over the full width from the south edge to 1.06 um below the north edge. The chip therefore routes nothing across the engine and
 meets it only at its pins and its M9 straps. The engine's rows and cells
 stop 1.08 um inside the outline, while its pins sit on the outline itself.
 The chip's own straps should stop at least 2.0 um from the outline, the
@@ -220,13 +221,13 @@ the top's analysis at the bump points, both as ideal sources.
      - VSS
      - worst point
    * - ``fie_cluster``
-     - cluster-route-5
+     - cluster-closure-3
      - 1.0%
      - 0.81% (5.65 mV)
      - 0.56% (3.92 mV)
      - ``u_index_mem.u_rf2.u_macro`` on VDD, ``clkbuf_macro_3`` on VSS
    * - ``fie_engine``
-     - top-eco-6
+     - top-closure-4
      - 2.0%
      - 1.44% (10.1 mV)
      - 1.69% (11.8 mV)
@@ -243,8 +244,8 @@ accumulator on the east edge, outside the partitions. The figures leave out
 the package, the bumps and the chip's own grid. All of them are estimates,
 since the memories' power is taken as 1.5 mW a ``fakeram7_64x256`` and 0.6
 mW a register file rather than from their views. On the workload bench at
-TT the engine draws 342.1 mW (top-eco-6 sign-off, an estimate for the same
-reason), about 0.49 A a rail at 0.7 V.
+TT the engine draws 343.9 mW (top-closure-4 sign-off, an estimate for the
+same reason), about 0.49 A a rail at 0.7 V.
 
 Clocks
 ------
@@ -255,8 +256,8 @@ Insertion delay
 A register's insertion delay is the midpoint of its early and late arrival
 of the rising edge at its clock pin, counted from the clock port with the
 SDC's derates and the BUFx4 driver that it puts on the port. It was measured
-on sign-off's final netlists and extracted parasitics of top-eco-6 and
-cluster-route-5, with the partitions linked flat, in ``func``, in one
+on sign-off's final netlists and extracted parasitics of top-closure-4 and
+cluster-closure-3, with the partitions linked flat, in ``func``, in one
 session a corner. Every register of both levels is a rising-edge scan flop.
 
 .. list-table::
@@ -272,51 +273,51 @@ session a corner. Every register of both levels is a rising-edge scan flop.
    * - SS
      - ``clk``
      - 4,780
-     - 506.1
-     - 537.2
-     - 575.1
-     - 512.1 / 545.3 / 571.0
+     - 498.6
+     - 521.9
+     - 565.1
+     - 479.7 / 514.1 / 536.4
    * - TT
      - ``clk``
      - 4,780
-     - 384.4
-     - 407.6
-     - 451.8
-     - 394.4 / 421.1 / 440.7
+     - 373.0
+     - 397.5
+     - 434.9
+     - 368.9 / 396.5 / 414.7
    * - FF
      - ``clk``
      - 4,780
-     - 307.8
-     - 332.9
-     - 388.3
-     - 326.9 / 349.7 / 365.7
+     - 300.1
+     - 325.6
+     - 360.4
+     - 305.6 / 329.0 / 344.8
    * - SS
      - ``ring_clk``
      - 125
-     - 420.4
-     - 460.6
-     - 475.7
+     - 439.9
+     - 476.3
+     - 489.7
      -
    * - TT
      - ``ring_clk``
      - 125
-     - 329.1
-     - 358.6
-     - 369.9
+     - 345.4
+     - 372.1
+     - 382.1
      -
    * - FF
      - ``ring_clk``
      - 125
-     - 278.5
-     - 301.9
-     - 311.1
+     - 292.8
+     - 313.9
+     - 321.9
      -
 
 The partition registers are the 4 x 1,199 flops of the four copies, which
 the top's tree reaches through each partition's ``clk`` pin early by the
 partition's own insertion delay. The top registers' means agree with the
 clock arrival that sign-off reports for the same build to 0.1 ps. The
-memories' clock pins come earlier, at 496.5 ps on average at SS, and their
+memories' clock pins come earlier, at 476.5 ps on average at SS, and their
 figures are estimates.
 
 What the chip balances
@@ -326,22 +327,23 @@ The port budgets count from the mean arrival at the top's registers, at each
 corner, and sign-off times them the same way. The chip's registers on the
 engine's port paths must therefore see their edge when the engine's
 registers see it on average. That puts the engine's ``clk`` pin early by
-537.2 ps at SS, 407.6 ps at TT and 332.9 ps at FF, and its ``ring_clk`` pin
-early by 460.6, 358.6 and 301.9 ps. The insertion delay is not taken out of
+521.9 ps at SS, 397.5 ps at TT and 325.6 ps at FF, and its ``ring_clk`` pin
+early by 476.3, 372.1 and 313.9 ps. The insertion delay is not taken out of
 a port budget. A difference between the chip's edge and this mean comes out
 of the chip's share of the budget, and it must be checked at every corner,
-because the engine's delay grows 1.61 times from FF to SS and the chip's own
+because the engine's delay grows 1.60 times from FF to SS and the chip's own
 tree need not.
 
-The registers on port paths stand within 31.1 ps of the mean at SS, 26.6 ps
-at TT and 28.5 ps at FF (608 port registers on ``clk``, sign-off limit 50
-ps). The worst clock slew at a register is 45.7 ps at TT.
+The registers on port paths stand within 37.4 ps of the mean at SS, 36.2 ps
+at TT and 34.8 ps at FF (609 port registers on ``clk``, sign-off limit 50
+ps). The worst clock slew at a register is 35.0 ps at TT.
 
 Measurement
 ~~~~~~~~~~~
 
 flow/scripts/clock_insertion.sh runs flow/scripts/clock_insertion.tcl in
-``sta``, one session a corner on one thread, about 45 s each. It writes a
+``sta``, one session a corner on one thread. On top-closure-4, beside the
+top's two sign-off runs, a session took 90 to 130 s. It writes a
 table to standard output and to ``OUT/summary.txt``, and the result of each
 corner to ``OUT/CORNER/result.txt``.
 
@@ -476,34 +478,34 @@ and feeds ``ring_in`` of the next engine along the card's ring.
 .. list-table::
    :header-rows: 1
 
-   * - check at sign-off (top-eco-6)
+   * - check at sign-off (top-closure-4)
      - worst slack (ps)
      - corner
      - path
    * - input setup
-     - +9.1
+     - +5.5
      - SS
-     - ``in_data[192]`` to ``u_ingest.entry_data[192]_reg``
+     - ``in_data[168]`` to ``u_ingest.entry_data[168]_reg``
    * - output setup
-     - +65.9
+     - +159.0
      - SS
      - ``in_ready_reg`` to ``in_ready``
    * - input hold
-     - +2.9
+     - +8.0
      - FF
-     - ``in_data[229]`` to ``u_ingest.entry_data[485]_reg``
+     - ``in_data[174]`` to ``u_ingest.entry_data[174]_reg``
    * - output hold
-     - +60.4
+     - +50.9
      - FF
-     - ``score_value[9]_reg`` to ``score_value[9]``
+     - ``score_tag[3]_reg`` to ``score_tag[3]``
    * - setup in ``shift``
-     - +391.7
+     - +216.4
      - SS
-     - ``ring_rst_n`` to ``u_ring_reset_sync.meta_reg``
+     - ``rst_n`` to ``u_reset_to_ring.meta_reg``
 
 The project's flat timing of the engine with its four partitions, on the
-same netlists and parasitics, closes with +4.6 ps of setup at SS and +3.0 ps
-of hold at FF.
+same netlists and parasitics, closes with +10.0 ps of setup at SS and +8.7
+ps of hold at FF (own checks on top-closure-4).
 
 Scan
 ----
@@ -532,16 +534,18 @@ top five of its own.
      - ``ring_clk``
      - 125
 
-The counts are those of the stitch reports of cluster-route-5 and
-top-eco-6, 9,701 flops in all. The longest chain takes 1,195 shift cycles.
+The counts are those of the stitch reports of cluster-closure-3 and
+top-closure-4, 9,701 flops in all. The longest chain takes 1,195 shift cycles.
 
 In the flow as it stands, each ``scan_out`` is its chain's last output gated
 by ``scan_en``, through one ``AND2x2_ASAP7_75t_L`` beside its pin in the
 level that stitches the chain. With ``scan_en`` low every ``scan_out`` is 0,
 from reset on, and holds still in ``func``. In ``shift`` the gate passes the
-chain and adds one gate delay. The top-eco-6 and cluster-route-5 builds
-predate the gate. In them ``scan_out`` comes straight from the last flop,
-and 20 of the 21 bits are unknown after reset with ``scan_en`` low.
+chain and adds one gate delay. The netlists of top-closure-4 and
+cluster-closure-3 carry the 21 gates, five in the top and four in each
+partition. The project's four-state reset simulation of them finds every
+``scan_out`` known in every sample and 0 at the end, and its scan
+simulation shifts all 21 chains.
 
 Estimates
 ---------
@@ -567,8 +571,8 @@ Views and rebuild
 From a checkout, ``make signoff`` rebuilds both levels to GDS, the partition
 on 12 threads and the top on 14, runs sign-off on ``fie_cluster`` and then
 on ``fie_engine``, and runs the project's own checks on the signed-off
-netlists and parasitics. ``make handoff``, which is being written, then
-builds the views of both levels into ``build/handoff/``.
+netlists and parasitics. ``make handoff`` then builds the views of both
+levels into ``build/handoff/`` and reads them back (Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -594,5 +598,9 @@ files of a level carry the same wires. The detailed router does not repeat
 its result on the same thread count, so a rebuild passes sign-off with
 slightly different figures (top-rebuild-1 gave +8.2 ps of setup and +2.5
 ps of hold). The clock insertion delays above were measured for this manual
-with flow/scripts/clock_insertion.sh. ``make handoff`` was not run on
-top-eco-6, and no figure here comes from its views.
+with flow/scripts/clock_insertion.sh. ``make handoff`` ran on
+top-closure-4 and wrote every view, and the abstract under Outline and pins
+is its LEF. Its read-back check stopped before its verdict because the
+top's sign-off report did not yet exist at that time (Hand-off views,
+section Results on the signed-off build), so no other figure here comes
+from its views.

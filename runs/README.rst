@@ -427,7 +427,7 @@ rest on the SRAMs' typical-only timing views are estimates.
    * - top-closure-4
      - the same clone of db29c46, 14 threads, on cluster-closure-3, ``make signoff`` from an empty build
      - ``fie_engine``
-     - final database and GDS; SIGNOFF PASS with ``--record`` (29 checks, runs/signoff-fie_engine-closure4.txt, runs/tenth-layout.rst); own checks pass
+     - final database and GDS; SIGNOFF PASS with ``--record`` (29 checks) and with ``--release`` (30 checks, record compared) (runs/signoff-fie_engine-closure4.txt, runs/signoff-release-fie_engine-closure4.txt, runs/tenth-layout.rst); own checks pass; release 1.0 (runs/release-1.0.rst)
      - -64.6 (global routes); -18.3 (routed, extracted); -3.2 (ECO stage, extracted); +5.9 after the final stage's swaps; +5.5 in sign-off; flat +10.0
      - -28.4 (routed); -3.2 (ECO stage); 0 (final stage)
      - +8.7 (FF, ECO stage); +6.9 (FF, final stage); +8.0 (FF, sign-off); flat +8.7

@@ -114,7 +114,14 @@ their crossings listed now that the partition's views carry the
 ``scan_out`` arcs.
 
 ``signoff run signoff/fie_engine.toml --release`` ran beside it on the
-same build, with its own output folder; its verdict is in runs/release-1.0.rst.
+same build, with its own output folder, from 21:49 to 23:27, and passed
+(runs/signoff-release-fie_engine-closure4.txt):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5887 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS fie_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Own checks
 ----------
@@ -205,6 +212,22 @@ over the worst register pin that sign-off reports. In ``shift`` the flow
 reads the clock up to 6.4 ps later, since its session keeps the clock
 gates' ``when`` condition, which sign-off and the flat check drop; the
 port budgets that matter are those of ``func``.
+
+Hand-off views and bus report
+-----------------------------
+
+``make handoff`` first ran while the top's sign-off was still going. It
+wrote every view of both levels, and its read-back check then stopped on
+the missing ``build/signoff/fie_engine/report.json``. Run again on its own
+after the ``--record`` run, the check passed; a second full ``make handoff``
+then passed (exit 0, 19 minutes). The figures are in runs/handoff-views.rst.
+
+flow/bus_report.sh stopped at its slack step on this build
+(``bus_slack: shift_slow lists other endpoints than func_slow``), since
+the gated ``scan_out`` ports are endpoints only in ``shift``.
+checks/timing/bus_slack.py was changed to compare endpoints only between
+the corners of a mode (25af106), and the report then passed on the same
+files; the bus plan carries its figures.
 
 What stays open
 ---------------

@@ -6,10 +6,10 @@ Bogan-FIE is the gradient-boosted forest inference engine of a tabular-inference
 
 *The routed `fie_engine` of run top-closure-4 (765 x 236 um): the four `fie_cluster` copies as abstracts in a row, the ingest and feature buffers in the west column, the bus band along the south edge, the score output at the east edge.*
 
-**Status: both levels signed off from one clean rebuild; release 1.0 not made yet: the top's `--release` run had not ended at this commit.** RTL is frozen (Plan, section RTL freeze). One `make signoff` from a fresh checkout of commit db29c46 with an empty `build/` (runs/tenth-layout.rst) gave:
+**Status: both levels signed off from one clean rebuild; release 1.0 (runs/release-1.0.rst).** RTL is frozen (Plan, section RTL freeze). One `make signoff` from a fresh checkout of commit db29c46 with an empty `build/` (runs/tenth-layout.rst) gave:
 
 - `fie_cluster` (run cluster-closure-3): SIGNOFF PASS with `--record`, 28 checks (runs/signoff-fie_cluster-closure3.txt), and SIGNOFF PASS with `--release`, 29 checks (runs/signoff-release-fie_cluster-closure3.txt).
-- `fie_engine` (run top-closure-4): SIGNOFF PASS with `--record`, 29 checks (runs/signoff-fie_engine-closure4.txt).
+- `fie_engine` (run top-closure-4): SIGNOFF PASS with `--record`, 29 checks (runs/signoff-fie_engine-closure4.txt), and SIGNOFF PASS with `--release`, 30 checks (runs/signoff-release-fie_engine-closure4.txt).
 - The project's own checks on the signed-off netlists and parasitics (runs/checks-closure4.txt): flat timing, SLVT share, outline and clocks, latency in all four placements, scan shift through all 21 chains and the four-state reset simulation pass.
 - `signoff/pending` is empty.
 
@@ -33,7 +33,7 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 ## Hand-off views
 
-`make handoff` writes the views of both levels into `build/handoff/fie_cluster/` and `build/handoff/fie_engine/` from a complete build and reads each back (runs/handoff-views.rst): GDS, LEF abstract, Liberty at the slow, fast and typical corners, the final netlist, SPEF per corner, an SDC per mode and corner with every value resolved, and the limits file; for the engine also its netlist with the partition module, instantiated four times. It ran on the signed-off build of db29c46 (cluster-closure-3 and top-closure-4), and its read-back check was running when this was written. The chip-level facts (outline, pins, supply straps and bumps, clock insertion, resets, port budgets, scan) are in Integration, and the top-level buses in Bus plan.
+`make handoff` writes the views of both levels into `build/handoff/fie_cluster/` and `build/handoff/fie_engine/` from a complete build and reads each back (runs/handoff-views.rst): GDS, LEF abstract, Liberty at the slow, fast and typical corners, the final netlist, SPEF per corner, an SDC per mode and corner with every value resolved, and the limits file; for the engine also its netlist with the partition module, instantiated four times. It ran on the signed-off build of db29c46 (cluster-closure-3 and top-closure-4) and passed, every view read back (runs/handoff-views.rst). The chip-level facts (outline, pins, supply straps and bumps, clock insertion, resets, port budgets, scan) are in Integration, and the top-level buses in Bus plan.
 
 ## Layout of the repository
 
