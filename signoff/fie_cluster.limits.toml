@@ -32,3 +32,10 @@ macro_mw.fakeregfile_128x64 = 0.6
 [[goal]]
 figure = "die_area_um2"
 max = 28600
+
+# release 1.1, power recovery: about a fifth of the partition's standard-cell
+# power at TT (13.5 mW of the 72.57 mW of release 1.0), with the memories'
+# clocks and accesses as released and the bench's workload locked
+[[goal]]
+figure = "power_mw"
+max = 70.0

@@ -79,3 +79,10 @@ max = 3584
 [[goal]]
 figure = "die_area_um2"
 max = 180600
+
+# release 1.1, power recovery: the four partitions' recovery and the top's own
+# standard cells at least holding release 1.0's (343.95 mW), with the memories'
+# clocks and accesses as released and the bench's workload locked
+[[goal]]
+figure = "power_mw"
+max = 333.0
