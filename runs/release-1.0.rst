@@ -133,8 +133,8 @@ Run times
      - 77
    * - top ``--release``
      - 21:49
-     - SIGNOFF PASS, 30 checks, record compared (runs/signoff-release-fie_engine-closure4.txt)END
-     - SIGNOFF PASS, 30 checks, record compared (runs/signoff-release-fie_engine-closure4.txt)MIN
+     - 23:27
+     - 98
    * - own checks
      - 23:06
      - 23:17
@@ -168,8 +168,60 @@ outlines 148.6 x 192.2 um and 765 x 236 um.
 What was not run
 ----------------
 
-* The top was routed once on these inputs, so the run-to-run spread at
-  the top still rests on top-eco-6 against top-rebuild-1 (0.9 ps of setup,
-  0.4 ps of hold).
+* When this record was first written the top had been routed once on
+  these inputs, and the run-to-run spread rested on top-eco-6 against
+  top-rebuild-1 (0.9 ps of setup, 0.4 ps of hold). A second build of the
+  release (below) replaces those figures.
 * The design rule check of each sign-off run covers 370 of the top's 1,848
   windows, as signoff draws them.
+
+Second build of release 1.0 (top-rebuild-2)
+-------------------------------------------
+
+``make signoff`` ran once more on a fresh clone of 431f6bf, whose flow
+inputs equal db29c46's, with an empty ``build/`` and no lock beside the
+checkout (so sign-off's ``lock`` check had nothing to compare), on 15
+cores: 3 h 31 min, ``results.txt`` 0 failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-closure-4 (db29c46)
+     - top-rebuild-2 (431f6bf)
+     - spread
+   * - setup, SS
+     - +5.5 ps
+     - +9.5 ps
+     - 4.0 ps
+   * - hold, FF
+     - +8.0 ps
+     - +6.5 ps
+     - 1.5 ps
+   * - port skew
+     - 37.4 ps
+     - 40.6 ps (limit 50)
+     - 3.2 ps
+   * - power, TT (estimate)
+     - 343.95 mW
+     - 343.9 mW
+     - 0.05 mW
+   * - SLVT share of the top
+     - 4.17%
+     - 4.75%
+     -
+   * - flat timing setup / hold
+     - +10.0 / +8.7 ps
+     - +10.8 / +7.2 ps
+     -
+
+The partition (cluster-rebuild-2) gave every figure of cluster-closure-3
+again (setup +234.0 ps, hold +13.6 ps, power 72.57 mW, IR 0.81%): its
+flow repeats exactly. Two routes of the same top inputs therefore differ
+by 4.0 ps of setup, 1.5 ps of hold and 3.2 ps of port skew, not the
+0.9 ps and 0.4 ps of the earlier pair. Every sign-off margin of either
+build stays wider than this spread. The worst hold of top-rebuild-2
+(+6.5 ps, ``in_data[168]`` into ``u_ingest.entry_data[424]_reg``) is
+below the 10 ps that the ECO stage aims at; release 1.1 looks into it
+(runs/release-1.1.rst).
+

@@ -191,10 +191,12 @@ Run-to-run spread
 
 The partition's three clean builds on 12 threads (cluster-closure-1 to
 cluster-closure-3) gave identical figures. For the top, the spread between
-two routes of the same inputs stands at 0.9 ps of setup and 0.4 ps of
-hold (top-eco-6 against top-rebuild-1); top-closure-4 has not been routed
-twice. Its sign-off margins (+5.5 ps and +8.0 ps) are wider than that
-spread. The smaller ``in_`` hold margin of the routing stage (11 ps) cut
+two routes of the same inputs stood at 0.9 ps of setup and 0.4 ps of
+hold (top-eco-6 against top-rebuild-1) when this was written. A second
+build of the same inputs (top-rebuild-2, runs/release-1.0.rst) later
+differed from top-closure-4 by 4.0 ps of setup, 1.5 ps of hold and 3.2 ps
+of port skew; those figures replace the earlier pair. The sign-off margins
+(+5.5 ps and +8.0 ps) are wider than that spread. The smaller ``in_`` hold margin of the routing stage (11 ps) cut
 the ECO stage's hold buffers from 440 to 59, which left the ``in_`` paths
 their setup: the final stage's swaps no longer lose their gains to hold.
 

@@ -13,7 +13,7 @@ Bogan-FIE is the gradient-boosted forest inference engine of a tabular-inference
 - The project's own checks on the signed-off netlists and parasitics (runs/checks-closure4.txt): flat timing, SLVT share, outline and clocks, latency in all four placements, scan shift through all 21 chains and the four-state reset simulation pass.
 - `signoff/pending` is empty.
 
-Still open: the top was routed once on these inputs, so its run-to-run spread rests on an earlier pair of routes (0.9 ps of setup, 0.4 ps of hold, top-eco-6 against top-rebuild-1), below the margins above; the `in_` paths into the ingest's entry registers hold the worst setup (+5.5 ps), short of the final stage's own 10 ps target; the mutants that survive stay as argued in the run records.
+Still open: two builds of these inputs (top-closure-4 and top-rebuild-2, runs/release-1.0.rst) differ at the top by 4.0 ps of setup, 1.5 ps of hold and 3.2 ps of port skew, below the margins above; the `in_` paths into the ingest's entry registers hold the worst setup (+5.5 ps), short of the final stage's own 10 ps target; the mutants that survive stay as argued in the run records.
 
 ## Targets and results
 
