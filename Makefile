@@ -159,6 +159,14 @@ ci:
 signoff:
 	bash flow/signoff.sh
 
+# a level's sign-off power in classes (checks/power/classes.py), from its
+# sign-off folder; the top's partitions from theirs beside it
+POWER_SIGNOFF ?= build/signoff/$(LEVEL)
+.PHONY: power-classes
+power-classes:
+	python3 checks/power/classes.py $(POWER_SIGNOFF) signoff/$(LEVEL).toml \
+	  $(if $(BLOCKS),--blocks $(dir $(POWER_SIGNOFF)))
+
 # hand-off views of both levels for the chip team, from a complete build,
 # each read back and checked (flow/handoff.sh, flow/handoff_check.sh)
 .PHONY: handoff

@@ -70,6 +70,16 @@ step "latency in all four placements" env OUT=build/checks/latency checks/gatesi
 step "scan shift through every chain" env OUT=build/checks/scan checks/gatesim/run.sh scan
 step "four-state reset" env OUT=build/checks/fourstate checks/gatesim/run.sh fourstate
 
+# each level's sign-off power split into classes (checks/power/classes.py),
+# and the split refusing three bad copies of the partition's report
+mkdir -p build/checks/power
+step "power classes fie_cluster" bash -c "python3 checks/power/classes.py build/signoff/fie_cluster \
+  signoff/fie_cluster.toml | tee build/checks/power/fie_cluster.txt"
+step "power classes fie_engine" bash -c "python3 checks/power/classes.py build/signoff/fie_engine \
+  signoff/fie_engine.toml --blocks build/signoff | tee build/checks/power/fie_engine.txt"
+step "power classes self-test" checks/power/selftest.sh build/signoff/fie_cluster signoff/fie_cluster.toml \
+  build/checks/power/selftest
+
 cat "$results"
 echo "$failed failed"
 [ "$failed" -eq 0 ]
