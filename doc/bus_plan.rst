@@ -661,7 +661,7 @@ its constraints and in its sign-off configuration.
      - left to the partition after 30 ps uncertainty
    * - ``bcast_*``
      - ``func``
-     - input, 0 to 350 ps
+     - input, 10 to 350 ps
      - 620 ps to the input register
    * - ``rst_n``
      - ``func`` and ``shift``
@@ -687,8 +687,12 @@ with a buffer where the fan-out needs one. The same 350 ps cover the drop
 from the ``leaf_`` pins to the first leaf station and its setup. The
 partition keeps 1,000 - 350 - 30 = 620 ps for its own short path, since
 every ``bcast_`` input goes straight into a register and every ``leaf_``
-output comes straight from one. The minimum of 0 ps makes the partition
-hold on its own against an outside path of no delay. The scan ports keep
+output comes straight from one. The ``bcast_*`` inputs' minimum of 10 ps
+(release 1.1) counts the S1 register's clock to output, which alone takes
+more at FF, as the outside path's share of hold; the partition's timing
+views carry it into the engine, whose hold repair holds the band to it.
+The other minima of 0 ps make the partition hold on its own against an
+outside path of no delay. The scan ports keep
 the 350 ps in ``shift`` too, since they meet the same stations in the
 band, which is tighter than the 5 ns of the specification (Plan, section
 Partition ports).

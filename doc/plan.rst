@@ -796,7 +796,11 @@ Partition ports
      - mode
      - external delay
      - left to the partition after uncertainty
-   * - ``bcast_*``, ``rst_n``
+   * - ``bcast_*``
+     - ``func``
+     - input 350 ps (min 10 ps)
+     - 620 ps to the input register
+   * - ``rst_n``
      - ``func``
      - input 350 ps (min 0)
      - 620 ps to the input register
@@ -822,6 +826,16 @@ partition keeps 1,000 - 350 - 30 = 620 ps for its own short path between pin
 and register, since every ``bcast_`` input goes straight into a register and
 every ``leaf_`` output comes straight from one. Flat timing across both
 levels with extracted parasitics must close on top of these budgets.
+
+For hold, the ``bcast_*`` inputs count 10 ps of the outside path (release
+1.1): the S1 register's own clock to output at FF exceeds it, and the
+engine holds the band to it, since the partition's timing views carry the
+budget up. With a minimum of 0 the partition alone covered the whole hold
+window of its feature registers, which its gated feature clock reaches
+about 30 ps after the registers' mean, with four or five hold buffers on
+most of the 512 feature inputs (2,134 of its 3,176 hold buffers in release
+1.0). ``rst_n``, the ``leaf_*`` outputs and every port in ``shift`` keep a
+minimum of 0.
 
 Power and IR drop
 -----------------

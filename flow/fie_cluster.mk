@@ -9,6 +9,11 @@ MACROS := fakeram7_64x256 fakeregfile_128x64
 SDC_FILE := flow/sdc/fie_cluster.sdc
 
 # synthesis
+# Logic and flops map to the regular threshold flavour: the partition's
+# paths keep over 200 ps of setup slack at SS with the low one (release
+# 1.0), and the regular flavour draws less internal and leakage power.
+# Repair still swaps to faster flavours where a path needs it.
+SYNTH_VTS := RVT
 CLOCK_PERIOD := 1000
 # register to register logic, leaving clock to output, setup, uncertainty and wire
 ABC_DELAY := 700

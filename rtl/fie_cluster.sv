@@ -216,7 +216,14 @@ module fie_cluster
     assign store_load[store] = load_c0 & (load_lane_q == 3'(store));
   end
 
-  assign store_wdata = feat_q[255:0];
+  // node store write data
+  // The eight stores take their write data from the lower half of the
+  // feature word, which changes on nearly every cycle of inference, and
+  // their write data pins are the longest nets of the partition. The word
+  // is held at 0 outside a load cycle, so that these nets switch only when
+  // a store writes. A store writes only when load_c0 is set, so what every
+  // store holds, and reads, is unchanged.
+  assign store_wdata = feat_q[255:0] & {256{load_c0}};
 
   // lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane

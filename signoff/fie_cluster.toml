@@ -33,7 +33,7 @@ vars = { MODE = "shift" }
 [[timing.port]]
 name = "bcast_*"
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.010, 0.35]
 
 [[timing.port]]
 name = "leaf_*"

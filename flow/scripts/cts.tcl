@@ -42,9 +42,15 @@ foreach inst [$block getInsts] {
 # Clock wires are estimated on M5, not with the platform's average of the
 # lower layers. Dummy loads are off, because the tree builder finds no
 # master for them with two corners loaded (CTS-0118).
+# The tree is built of BUFx4 and BUFx6f. With BUFx8 and BUFx12 (release
+# 1.0) every gated net of a lane got a BUFx12 root for a few dozen sinks,
+# and the tree's buffers drew 2.0 mW of the partition's 13.5 mW of
+# standard cells at TT; the smaller buffers gave 0.38 mW less on the same
+# placement, with the registers' mean arrival unchanged (242 ps at SS)
+# and clock-pin slew within 42 ps (runs/power-recovery.rst).
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+clock_tree_synthesis -root_buf BUFx6f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 
 # macro clocks back on the tree

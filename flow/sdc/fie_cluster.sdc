@@ -50,9 +50,17 @@ set outside [at_mean_arrival clk]
 # Each input comes from one S1 station right below the pin window. The
 # 350 ps cover the station's clock to output and the short rise from the
 # band, the rest of the cycle is the partition's own.
+# The broadcast inputs' minimum of 10 ps is the outside path's share of
+# hold: the station register's clock to output alone takes more at FF,
+# and the engine's own hold repair holds the band to it, since the
+# partition's timing view carries the budget into the engine. Reset, and
+# every input in shift, keep 0.
 set inputs [get_ports {bcast_* rst_n}]
 set_input_delay {*}$outside -max 350 $inputs
 set_input_delay {*}$outside -min 0 $inputs
+if {$mode eq "func"} {
+  set_input_delay {*}$outside -min 10 [get_ports bcast_*]
+}
 
 # leaf sum
 # leaf_valid and leaf_sum leave their output registers for the first leaf
