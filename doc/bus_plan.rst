@@ -688,9 +688,11 @@ from the ``leaf_`` pins to the first leaf station and its setup. The
 partition keeps 1,000 - 350 - 30 = 620 ps for its own short path, since
 every ``bcast_`` input goes straight into a register and every ``leaf_``
 output comes straight from one. The ``bcast_*`` inputs' minimum of 10 ps
-(release 1.1) counts the S1 register's clock to output, which alone takes
-more at FF, as the outside path's share of hold; the partition's timing
-views carry it into the engine, whose hold repair holds the band to it.
+(release 1.1) hands 10 ps of their hold window to the engine: with 0 the
+partition alone held them 31 to 60 ps above the minimum at FF once
+extracted, and flat timing read 25 to 50 ps (release 1.0). The partition's
+timing views carry its hold requirement at each pin into the engine, whose
+hold repair adds delay in the band wherever a station's path falls short.
 The other minima of 0 ps make the partition hold on its own against an
 outside path of no delay. The scan ports keep
 the 350 ps in ``shift`` too, since they meet the same stations in the

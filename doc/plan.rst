@@ -827,15 +827,17 @@ and register, since every ``bcast_`` input goes straight into a register and
 every ``leaf_`` output comes straight from one. Flat timing across both
 levels with extracted parasitics must close on top of these budgets.
 
-For hold, the ``bcast_*`` inputs count 10 ps of the outside path (release
-1.1): the S1 register's own clock to output at FF exceeds it, and the
-engine holds the band to it, since the partition's timing views carry the
-budget up. With a minimum of 0 the partition alone covered the whole hold
-window of its feature registers, which its gated feature clock reaches
-about 30 ps after the registers' mean, with four or five hold buffers on
-most of the 512 feature inputs (2,134 of its 3,176 hold buffers in release
-1.0). ``rst_n``, the ``leaf_*`` outputs and every port in ``shift`` keep a
-minimum of 0.
+For hold, the ``bcast_*`` inputs hand 10 ps of their window to the engine
+(release 1.1). With a minimum of 0 the partition alone covered the whole
+hold window of its feature registers, which its gated feature clock
+reaches about 30 ps after the registers' mean, with four or five hold
+buffers on most of the 512 feature inputs (2,134 of its 3,176 hold buffers
+in release 1.0), and once extracted it held them 31 to 60 ps above the
+minimum at FF while flat timing read 25 to 50 ps across the boundary. The
+partition's timing views carry its hold requirement at each pin into the
+engine, whose hold repair adds delay in the band wherever a station's path
+falls short, and flat timing checks the sum. ``rst_n``, the ``leaf_*``
+outputs and every port in ``shift`` keep a minimum of 0.
 
 Power and IR drop
 -----------------

@@ -50,11 +50,15 @@ set outside [at_mean_arrival clk]
 # Each input comes from one S1 station right below the pin window. The
 # 350 ps cover the station's clock to output and the short rise from the
 # band, the rest of the cycle is the partition's own.
-# The broadcast inputs' minimum of 10 ps is the outside path's share of
-# hold: the station register's clock to output alone takes more at FF,
-# and the engine's own hold repair holds the band to it, since the
-# partition's timing view carries the budget into the engine. Reset, and
-# every input in shift, keep 0.
+# The broadcast inputs' minimum of 10 ps hands 10 ps of their hold window
+# to the engine. With a minimum of 0 (release 1.0) the partition alone
+# held these inputs 31 to 60 ps above the minimum at FF once extracted,
+# and flat timing read 25 to 50 ps across the boundary, so the partition's
+# hold buffers there covered far more than the path needed. The timing
+# views carry the partition's hold requirement at each pin into the
+# engine, whose hold repair adds delay in the band wherever a station's
+# path falls short of it, and flat timing checks the sum. Reset, and every
+# input in shift, keep 0.
 set inputs [get_ports {bcast_* rst_n}]
 set_input_delay {*}$outside -max 350 $inputs
 set_input_delay {*}$outside -min 0 $inputs
