@@ -150,6 +150,26 @@ and the accumulator's input registers spread along the band from x = 358
 to 636 um. The latencies are the same in all four placements even so
 (Fixed latencies).
 
+These places cost neither timing nor power, so they are left to the
+placer rather than bound by a fence (figures of top-rebuild-3, the top of
+release 1.0 rebuilt to its clock tree stage, placement parasitics):
+
+* The ring sits beside the registers it configures: its 33-bit shadow
+  feeds the sequencer's batch base (x 710 to 736 um), which feeds the
+  accumulator and score output at the east end. Fenced at the west end,
+  the 33 shadow bits would cross the band instead of the six port nets.
+  The six ring and reset inputs cross the band once each, from a port
+  buffer at the pin; their paths keep 3.9 to 4.2 ns of setup at SS and
+  297 to 400 ps of hold at FF (``ring_in``, ``ring_shift``,
+  ``ring_update``, ``ring_out``), and the resets are bounded by their own
+  maximum delays. They switch only while the ring shifts or a reset
+  changes. ``ring_clk`` runs its tree about 700 um along the band at
+  10 MHz: about 0.2 pF, some 1 uW at 0.7 V (estimate).
+* The sequencer's issue register drives the commands of all four
+  partitions' stations, so the middle of the band keeps its longest wire
+  shortest; its paths keep 611 ps of setup at SS and 13.8 ps of hold at FF
+  (a scan shift path).
+
 Routed layers
 -------------
 

@@ -1,0 +1,235 @@
+Power recovery (release 1.1)
+============================
+
+Release 1.1 recovers power in the standard cells without changing the
+function, the outlines, the pins or any other target of release 1.0. Its
+goals at TT, on the locked bench's workload: ``fie_cluster`` at most
+70.0 mW, ``fie_engine`` at most 333.0 mW. The memories' clocks and
+accesses stay as released, so their Liberty power moves only where their
+input pins switch less.
+
+Every figure below names its run. Sign-off power figures come from
+``signoff run ... --only power`` or a whole sign-off run; they rest on the
+memories' typical-only views and are estimates. The class split is the
+project's own (``checks/power/classes.py``; ``make power-classes``).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - built from
+     - what changed against release 1.0
+   * - cluster-rebuild-3
+     - 431f6bf (release 1.0), fresh clone, empty build, 6 threads
+     - nothing: the partition of release 1.0 once more, for its databases
+   * - cluster-power-1
+     - b594870 with the partition changes of attempt 1 (not committed)
+     - logic and flops mapped to RVT; ``repair_timing -recover_power 100``
+       after setup repair at placement; ``bcast_*`` hold minimum 10 ps
+   * - cluster-power-2
+     - db4bc96 (b94eb0a differs only in comments)
+     - stores' write data held at 0 outside a load cycle (RTL); logic and
+       flops mapped to RVT; ``bcast_*`` hold minimum 10 ps; clock tree of
+       BUFx4 and BUFx6f
+   * - tree-stage trials c1, c3, p1, r1
+     - scratch runs of the clock tree stage on cluster-rebuild-3's placement
+       (c1, c3, p1) or cluster-power-1's synthesis (r1)
+     - c1: tree of BUFx4 and BUFx8; c3: tree of BUFx4 and BUFx6f; p1: c3
+       on a placement at density 0.75; r1: RVT and the 10 ps minimum,
+       without power recovery, tree as c1
+
+Where the power was (release 1.0)
+---------------------------------
+
+Sign-off power of cluster-rebuild-3 (72.57 mW, equal to cluster-closure-3
+and to the release's figure), split by ``checks/power/classes.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - instances
+     - mW
+   * - memories (the kit's Liberty power)
+     - 12
+     - 44.650
+   * - ``power.macro_mw``
+     - 12
+     - 14.400
+   * - sequential
+     - 1,199
+     - 1.967
+   * - clock (tree buffers and clock gates)
+     - 296
+     - 2.038
+   * - port buffers
+     - 568
+     - 0.321
+   * - repair buffers
+     - 2,513
+     - 5.147
+   * - hold buffers
+     - 3,176
+     - 1.006
+   * - logic
+     - (every other cell)
+     - 3.026
+   * - leakage of all standard cells
+     -
+     - 0.016
+
+Causes, class by class
+----------------------
+
+The workload's activity (sign-off's simulation of the locked bench on the
+final netlist of cluster-rebuild-3) drives all of it: the feature word
+``bcast_feat`` switches 0.44 times a cycle on each bit, the feature clock
+gate is open 92% of the cycles and the lanes' clock gates about 84%, while
+``bcast_load_en`` is high 2.5% of the time.
+
+Repair buffers (5.15 mW). Of the 2,513, 1,831 stand on trees rooted at the
+inverters behind the feature registers' QN outputs (3.93 mW) and 370 on
+trees rooted at the feature registers themselves (0.80 mW). The lower half
+of the feature word, ``feat_q[255:0]``, is the write data of all eight node
+stores: each of those bits drove eight lanes' byte multiplexers and eight
+memory pins spread over both memory columns, 368 to 532 um of net per bit
+(bits 10, 100 and 220), against 21 to 38 um for bits of the upper half,
+which reach the lanes only (bits 300 and 450). The stores write only in a
+load cycle, yet their write-data nets carried every toggle of the feature
+word. Most of that class is the switching of those wires (4.3 mW of the
+5.15 mW switching, 0.83 mW internal to the buffers). The rest: the lanes'
+node registers driving the byte multiplexers' selects (0.36 mW).
+
+Hold buffers (1.01 mW). 2,222 of the 3,176 run from a port to a register's
+D pin, 2,134 of them from ``bcast_feat`` to the feature registers, four or
+five on most inputs; 458 stand on scan shift paths (Q to SI). With a
+minimum input delay of 0 counted from the registers' mean clock arrival,
+the partition alone covered the whole hold window of the feature registers,
+whose gated clock arrives about 30 ps after that mean (36 ps at FF on the
+tree stage of cluster-rebuild-3), plus the routing stage's 25 ps margin.
+Once extracted, the partition alone held those inputs 31 to 60 ps above a
+minimum of 0 at FF (flow extraction of cluster-rebuild-3), and flat timing
+of release 1.0 read 25 to 50 ps across the boundary (Bus plan, section
+Partition windows): far more than the path needed.
+
+Clock (2.04 mW). The tree was built of BUFx8 and BUFx12 with a BUFx12 root
+on every clock net, so each of the 32 gated nets of the lanes, a few dozen
+sinks each, had BUFx12 roots: 173 BUFx12 drew 1.37 mW and 81 BUFx8 0.59 mW.
+
+Sequential (1.97 mW). 1,197 SDFHx1, mostly internal power of clock pins
+that the gates leave running (see the duty above). Nothing here can be cut
+without changing when the function clocks its registers; left as is.
+
+Logic (3.03 mW) and leakage (0.016 mW). Byte multiplexers (AO21, OA21),
+the feature inverters (0.96 mW of inverters in all) and the rest. Leakage
+of the standard cells is small at TT: the 1.56 mW of leakage in the report
+belongs to the memories. A slower flavour therefore buys internal power,
+not leakage.
+
+Setup slack. +234 ps at SS in release 1.0, which the regular flavour and
+downsizing can spend.
+
+Attempts
+--------
+
+Tree-stage estimates first: the clock tree stage's database, placement
+parasitics, TT, with the register and port activity of cluster-rebuild-3's
+workload annotated and the rest propagated (``ana`` scripts in scratch
+runs, not committed). On cluster-rebuild-3's own final database this
+estimate gives 13.58 mW of standard cells against sign-off's 13.52 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - logic
+     - repair
+     - clock
+     - hold (buffers)
+     - port
+     - sequential
+     - standard cells
+   * - cluster-rebuild-3 (release 1.0)
+     - 3.557
+     - 4.712
+     - 2.065
+     - 0.528 (1,689)
+     - 0.309
+     - 1.963
+     - 13.134
+   * - c1: tree of BUFx4, BUFx8
+     - 3.558
+     - 4.712
+     - 1.788
+     - 0.451 (1,475)
+     - 0.308
+     - 1.964
+     - 12.779
+   * - c3: tree of BUFx4, BUFx6f
+     - 3.558
+     - 4.711
+     - 1.687
+     - 0.417 (1,379)
+     - 0.309
+     - 1.964
+     - 12.647
+   * - p1: c3 at density 0.75
+     - 3.577
+     - 4.303
+     - 1.675
+     - 0.403 (1,310)
+     - 0.336
+     - 2.060
+     - 12.354
+   * - r1: RVT, 10 ps minimum, tree c1
+     - 3.024
+     - 4.528
+     - 1.786
+     - 0.165 (566)
+     - 0.355
+     - 1.982
+     - 11.838
+   * - cluster-power-1
+     - 2.618
+     - 5.142
+     - 2.027
+     - 0.264 (888)
+     - 0.246
+     - 1.948
+     - 12.245
+   * - cluster-power-2
+     - 2.325
+     - 1.267
+     - 1.651
+     - 0.240 (824)
+     - 0.339
+     - 1.979
+     - 7.802
+
+What they showed:
+
+* The smaller tree buffers (c1, c3) take 0.28 and 0.38 mW off the clock,
+  with the registers' mean arrival unchanged (242 ps at SS for c3) and
+  clock-pin slew within 42 ps at SS; the tree's spread widens from 42 to
+  63 ps at SS, and its hold buffers drop.
+* RVT with the 10 ps minimum (r1 against c1) takes 0.53 mW off the logic
+  and 0.29 mW off the hold buffers (566 at the tree stage, from 1,475).
+* Power recovery by ``repair_timing -recover_power`` (cluster-power-1)
+  downsized 3,025 cells and took the slack at placement from about 270 to
+  84 ps, after which the tree stage's electrical repair added 648 buffers:
+  its repair class stands 0.61 mW above r1's, more than the 0.41 mW its
+  logic gained. Dropped.
+* A denser placement (p1) took 0.29 mW off, mostly repair buffers; not
+  taken, as the other levers reach the goal without the routing risk.
+* Holding the stores' write data still outside load cycles
+  (cluster-power-2) cuts the repair class from 4.7 to 1.3 mW: the feature
+  bits' nets shrink to 26 to 28 um (bits 10, 100 and 220), and the long
+  nets to the stores switch only when a store writes.
+
+Results
+-------
+
+(filled in from the sign-off runs below)

@@ -48,7 +48,7 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | `flow/` | Yosys and OpenROAD scripts by stage, the SDC of each level, settings by level, hand-off scripts |
 | `signoff/` | sign-off configuration and limits of each level, and the pending list |
 | `doc/` | the specification (`plan.rst`), the interface, integration notes, bus plan and the review table |
-| `checks/` | the project's own checks: netlist simulations (`checks/gatesim/`) and flat timing, SLVT share and outline (`checks/timing/`) |
+| `checks/` | the project's own checks: netlist simulations (`checks/gatesim/`), flat timing, SLVT share and outline (`checks/timing/`), and the split of sign-off power into classes (`checks/power/`) |
 | `runs/` | the table of runs, their records, sign-off excerpts and layout pictures |
 
 ## Tools
@@ -69,12 +69,15 @@ rebuilds both levels to GDS (the partition on 12 threads and the top on 14; `CLU
 
     make handoff
     make figures LEVEL=fie_engine
+    make power-classes LEVEL=fie_cluster
 
-The first builds the hand-off views above. The second sets the top's final-stage timing figures beside sign-off's per mode and corner. Stage targets, with `LEVEL=fie_cluster` or `LEVEL=fie_engine`:
+The first builds the hand-off views above. The second sets the top's final-stage timing figures beside sign-off's per mode and corner. The third splits a level's sign-off power report (`build/signoff/LEVEL/`) into memories, `power.macro_mw`, partitions, sequential, clock, port, repair and hold buffers, repeaters, logic and leakage (`checks/power/classes.py`; `make signoff` runs it on both levels, and its self-test on three bad copies of the partition's report). Stage targets, with `LEVEL=fie_cluster` or `LEVEL=fie_engine`:
 
     make synth | floorplan | pdn | place | cts | route | eco | finish | gds | image | abstract | views | check
 
 Stages redo only when the content of their inputs changes. `build/` may be a link to a cache folder.
+
+Release 1.0 stays buildable: it is commit 431f6bf (tag `release-1.0`, runs/release-1.0.rst). `git checkout release-1.0` and `make signoff` in a fresh clone with an empty `build/` rebuild it; its limits files predate the power goals of release 1.1, so sign-off's `lock` check fails against a lock of release 1.1, while every other check stands as recorded there.
 
 ## Flow
 
