@@ -434,3 +434,53 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0
      - 0 router markers; drc pass
      - 180,529 die
+   * - top-rebuild-2
+     - fresh clone of 431f6bf (release 1.0), 15 cores, ``make signoff`` from an empty build, no lock beside the checkout
+     - both
+     - ``fie_cluster`` SIGNOFF PASS (27 checks), figures of cluster-closure-3; ``fie_engine`` SIGNOFF PASS (28 checks) (runs/release-1.0.rst, section Second build)
+     - +9.5 (top, sign-off); flat +10.8
+     - 0
+     - +6.5 (FF, top, sign-off); flat +7.2
+     - not recorded
+     - drc pass
+     - 180,529 die
+   * - cluster-rebuild-3
+     - fresh clone of 431f6bf (release 1.0), 6 threads
+     - ``fie_cluster``
+     - GDS; sign-off power only (72.57 mW), for the databases of the power analysis (runs/power-recovery.rst)
+     - +253.2 (tree stage)
+     - 0
+     - +9.7 (FF, tree stage)
+     - 0
+     - not judged
+     - 28,568 die
+   * - top-rebuild-3
+     - the same clone of 431f6bf, 5 threads, on cluster-rebuild-3
+     - ``fie_engine``
+     - clock tree stage, for the hold buffer and placement analysis (runs/power-recovery.rst, Bus plan)
+     - -218.6 (tree stage, ``in_`` and feature buffer write paths)
+     - -3,006
+     - +8.0 (FF, tree stage)
+     - not routed
+     - not routed
+     - 180,529 die
+   * - cluster-power-1
+     - b594870 with attempt 1's partition changes (RVT, power recovery, 10 ps ``bcast_`` hold minimum), not committed, 6 threads
+     - ``fie_cluster``
+     - routed; stopped in its final stage (runs/power-recovery.rst)
+     - +83.9 (placement, after power recovery); +45.8 (tree stage)
+     - 0
+     - +8.4 (FF, tree stage)
+     - 0
+     - not judged
+     - 28,568 die
+   * - cluster-power-2
+     - db4bc96 (b94eb0a differs in comments only), 8 threads
+     - ``fie_cluster``
+     - GDS; SIGNOFF PASS with ``--record`` (28 checks, lock and goals included): power 66.864 mW (runs/signoff-fie_cluster-power2.txt, runs/power-recovery.rst)
+     - +52.1
+     - 0
+     - +19.8 (FF)
+     - 0
+     - 0 (router); drc pass
+     - 28,568 die

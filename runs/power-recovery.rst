@@ -232,4 +232,84 @@ What they showed:
 Results
 -------
 
-(filled in from the sign-off runs below)
+``fie_cluster``, cluster-power-2 (db4bc96, 8 threads, synthesis to GDS
+06:12 to 07:17): SIGNOFF PASS with ``--record``, 28 checks
+(runs/signoff-fie_cluster-power2.txt), goals met: power 66.864 mW against
+the goal of 70.0 mW, die 28,568 um2. Setup +52.1 ps at SS, hold +19.8 ps at
+FF, IR drop 0.807%, port skew 19.5 ps, clock slew 39.5 ps, 18,030 cells
+placed, 12,847 synthesized. ``equiv``, ``rtl``, ``bench``, ``gatesim`` and
+``mutants`` pass on the changed RTL; the mutants check set six aside by its
+own rule (RAM idle pins, unused reads, word order or scan mode).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (mW, TT)
+     - release 1.0 (cluster-rebuild-3)
+     - cluster-power-1 (routing stage, estimate)
+     - release 1.1 (cluster-power-2)
+   * - memories
+     - 44.650
+     - (unchanged)
+     - 44.647
+   * - ``power.macro_mw``
+     - 14.400
+     - 14.400
+     - 14.400
+   * - sequential
+     - 1.967
+     - 1.938
+     - 1.998
+   * - clock
+     - 2.038
+     - 2.036
+     - 1.636
+   * - port buffers
+     - 0.321
+     - 0.254
+     - 0.336
+   * - repair buffers
+     - 5.147 (2,513)
+     - 5.194 (3,162)
+     - 1.366 (2,444)
+   * - hold buffers
+     - 1.006 (3,176)
+     - 0.509 (1,878)
+     - 0.682 (2,296)
+   * - logic
+     - 3.026
+     - 2.622
+     - 1.792
+   * - leakage of the standard cells
+     - 0.016
+     -
+     - 0.008
+   * - total
+     - 72.570
+     - about 71.6
+     - 66.864
+
+cluster-power-1 was stopped in its final stage once cluster-power-2 had
+shown the way; its column is the estimate of its routing stage's database
+(12.55 mW of standard cells, by the method of the tree-stage table, whose
+figure for cluster-rebuild-3's final database is 0.06 mW above sign-off's).
+It would have missed the goal.
+
+Of the 5.71 mW recovered in the standard cells (13.52 to 7.82 mW), the
+repair buffers give 3.78 mW, nearly all from the stores' write data held
+still; the logic 1.23 mW, from RVT and from the feature inverters, which
+the isolating gates took in (bits 10, 100 and 220 now leave their
+registers through one NOR2 towards the stores and a net of 26 to 28 um to
+the lanes); the hold buffers
+0.32 mW, from the hold budget and RVT; the clock 0.40 mW, from the smaller
+tree buffers. The memories' Liberty power moved by 0.003 mW: their write
+data pins switch less, and their charge per clock edge is unchanged.
+
+The spent setup slack: +234.0 ps at SS in release 1.0, +52.1 ps in 1.1.
+Hold at FF: +13.6 ps in 1.0, +19.8 ps in 1.1.
+
+For the engine, four copies at 5.71 mW less each come to 22.8 mW, so the
+engine's sign-off power of release 1.0 (343.95 mW) would fall to about
+321 mW with the top's own cells as they were (a projection, not a run).
+The engine's run of release 1.1 is recorded in runs/release-1.1.rst once
+it has been made.

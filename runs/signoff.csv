@@ -1,17 +1,17 @@
 name,figure,value
 fie_cluster,bench_batch_cycles,3584
-fie_cluster,cell_area_um2,2063.83
+fie_cluster,cell_area_um2,1992.58
 fie_cluster,core_area_um2,27836.8
 fie_cluster,die_area_um2,28568.4
 fie_cluster,excepted_endpoints,0
 fie_cluster,exceptions,2
-fie_cluster,hold_slack_ns,0.013566
+fie_cluster,hold_slack_ns,0.019817
 fie_cluster,period_ns,1
-fie_cluster,power_mw,72.5698
-fie_cluster,setup_slack_ns,0.233969
-fie_cluster,synth_cells,13722
+fie_cluster,power_mw,66.8645
+fie_cluster,setup_slack_ns,0.052135
+fie_cluster,synth_cells,12847
 fie_cluster,timed_endpoints,9660
-fie_cluster,wire_length_um,258199
+fie_cluster,wire_length_um,239869
 fie_engine,bench_batch_cycles,3584
 fie_engine,cell_area_um2,4441.94
 fie_engine,core_area_um2,178371
