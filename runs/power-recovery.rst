@@ -233,7 +233,8 @@ Results
 -------
 
 ``fie_cluster``, cluster-power-2 (db4bc96, 8 threads, synthesis to GDS
-06:12 to 07:17): SIGNOFF PASS with ``--record``, 28 checks
+06:12 to 07:17; routed layout in runs/fie_cluster_power2.png): SIGNOFF
+PASS with ``--record``, 28 checks
 (runs/signoff-fie_cluster-power2.txt), goals met: power 66.864 mW against
 the goal of 70.0 mW, die 28,568 um2. Setup +52.1 ps at SS, hold +19.8 ps at
 FF, IR drop 0.807%, port skew 19.5 ps, clock slew 39.5 ps, 18,030 cells
