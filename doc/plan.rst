@@ -1014,4 +1014,13 @@ failing test, and names it in its commit. Changes since the freeze:
 netlist had such reasons: the ingest's copy of the accumulator's busy
 register and the registered tag write both came from paths across the strip
 in the top's placement and trial clock tree.
+* Release 1.1: the partition's node stores take their write data through
+  gates that hold it at 0 outside a load cycle (``store_wdata`` in
+  ``fie_cluster``). The partition's sign-off power report of release 1.0
+  put 4.7 mW of its 13.5 mW of standard cells on the buffer trees that
+  carried the feature word's toggles to the stores' write data pins,
+  although a store writes only in a load cycle (runs/power-recovery.rst).
+  A store writes only when the gate is open, so what it holds is unchanged;
+  sign-off's ``equiv``, ``rtl``, ``bench`` and ``gatesim`` checks pass on
+  the changed RTL (run cluster-power-2).
 

@@ -6,30 +6,32 @@ Bogan-FIE is the gradient-boosted forest inference engine of a tabular-inference
 
 *The routed `fie_engine` of run top-closure-4 (765 x 236 um): the four `fie_cluster` copies as abstracts in a row, the ingest and feature buffers in the west column, the bus band along the south edge, the score output at the east edge.*
 
-**Status: both levels signed off from one clean rebuild; release 1.0 (runs/release-1.0.rst).** RTL is frozen (Plan, section RTL freeze). One `make signoff` from a fresh checkout of commit db29c46 with an empty `build/` (runs/tenth-layout.rst) gave:
+**Status: release 1.1 in progress; release 1.0 is signed off (runs/release-1.0.rst).** Release 1.1 recovers power in the standard cells against the goals of 70.0 mW for `fie_cluster` and 333.0 mW for `fie_engine` (runs/power-recovery.rst). RTL is frozen (Plan, section RTL freeze) but for one change of release 1.1, which holds the node stores' write data still outside load cycles.
 
-- `fie_cluster` (run cluster-closure-3): SIGNOFF PASS with `--record`, 28 checks (runs/signoff-fie_cluster-closure3.txt), and SIGNOFF PASS with `--release`, 29 checks (runs/signoff-release-fie_cluster-closure3.txt).
-- `fie_engine` (run top-closure-4): SIGNOFF PASS with `--record`, 29 checks (runs/signoff-fie_engine-closure4.txt), and SIGNOFF PASS with `--release`, 30 checks (runs/signoff-release-fie_engine-closure4.txt).
-- The project's own checks on the signed-off netlists and parasitics (runs/checks-closure4.txt): flat timing, SLVT share, outline and clocks, latency in all four placements, scan shift through all 21 chains and the four-state reset simulation pass.
+- `fie_cluster` of release 1.1 (run cluster-power-2, commit db4bc96): SIGNOFF PASS with `--record`, 28 checks, goals met: power 66.864 mW against 70.0 (72.57 mW in release 1.0), setup +52.1 ps (SS), hold +19.8 ps (FF) (runs/signoff-fie_cluster-power2.txt).
+- `fie_engine` has not yet been built and signed off on this partition: its sign-off, the project's own checks, `make handoff` and the `--release` runs of release 1.1 are still to be made, from one clean `make signoff` of the final commit. Until then the engine's figures below are release 1.0's, and its power goal is met only by projection (about 321 mW: four copies 5.71 mW lower each, the top's own cells as in release 1.0).
 - `signoff/pending` is empty.
 
-Still open: two builds of these inputs (top-closure-4 and top-rebuild-2, runs/release-1.0.rst) differ at the top by 4.0 ps of setup, 1.5 ps of hold and 3.2 ps of port skew, below the margins above; the `in_` paths into the ingest's entry registers hold the worst setup (+5.5 ps), short of the final stage's own 10 ps target; the mutants that survive stay as argued in the run records.
+Still open: two builds of release 1.0 (top-closure-4 and top-rebuild-2, runs/release-1.0.rst) differ at the top by 4.0 ps of setup, 1.5 ps of hold and 3.2 ps of port skew, below the margins of either; the `in_` paths into the ingest's entry registers hold the worst setup (+5.5 ps) and the worst hold (+6.5 ps in top-rebuild-2), short of the 10 ps that the final stage and the ECO stage aim at; the mutants that survive stay as argued in the run records.
 
 ## Targets and results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | `fie_cluster`: setup +234.0 ps (SS), hold +13.6 ps (FF); `fie_engine`: setup +5.5 ps (SS), hold +8.0 ps (FF) | cluster-closure-3 and top-closure-4 sign-off, db29c46 |
-| throughput | full batch every 3,584 cycles | 3,584 cycles (`bench_batch_cycles`, RTL) | top-closure-4 sign-off bench, db29c46 |
-| cluster size | about 21,000 cells, 12 macros | 13,722 cells synthesized, 18,944 placed, 12 macros | cluster-closure-3, db29c46 |
-| top size | about 17,000 cells, 5 macros | 15,274 cells synthesized, 28,566 placed, 5 macros | top-closure-4, db29c46 |
-| partition outline | 1.3:1, 54% starting utilization | 148.6 x 192.2 um (1.29:1, 28,568 um2 against the goal of 28,600), 54.1% as sized, 56.5% routed | cluster-closure-3, db29c46 |
-| top outline | strip about 3:1, channels at most 12 um | 765 x 236 um (3.24:1, 180,529 um2 against the goal of 180,600), 11.95 um channels | own check and sign-off goals, top-closure-4, db29c46 |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.81% (VDD), 0.56% (VSS); top 1.44% (VDD), 1.69% (VSS) (estimates: the memories' power is typical only) | cluster-closure-3 and top-closure-4 sign-off, db29c46 |
-| scan | every chain shifts, `scan_out` known after reset | 21 chains shift through the flat routed netlist; every `scan_out` 0 after reset | own checks, top-closure-4, db29c46 |
-| SLVT share | at most 32% of cells | 4.17% in the routed top (1,192 cells), 0.00% in the routed partition, 1.14% over the chip | own check, top-closure-4, db29c46 |
-| broadcast and leaf-return latency | at most 4 cycles, equal in all four placements | 4 and 4 edges in all four placements, flat routed netlist simulation | own check, top-closure-4, db29c46 |
-| flat timing with parasitics | closed across both levels | closed: setup +10.0 ps (func, SS), hold +8.7 ps (FF), both modes pass | own check, top-closure-4, db29c46 |
+Release 1.0 is commit db29c46's build (cluster-closure-3 and top-closure-4); release 1.1's partition is cluster-power-2 (commit db4bc96, whose flow inputs differ from the head's in comments only). Release 1.1's engine has not been built yet.
+
+| target | specification | release 1.0 | run | release 1.1 | run |
+|---|---|---|---|---|---|
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | `fie_cluster`: setup +234.0 ps (SS), hold +13.6 ps (FF); `fie_engine`: setup +5.5 ps (SS), hold +8.0 ps (FF) | cluster-closure-3 and top-closure-4 sign-off | `fie_cluster`: setup +52.1 ps (SS), hold +19.8 ps (FF); `fie_engine`: not yet run | cluster-power-2 sign-off |
+| power at TT, locked workload (estimates: the memories' power is typical only) | goals of release 1.1: `fie_cluster` at most 70.0 mW, `fie_engine` at most 333.0 mW | `fie_cluster` 72.57 mW; `fie_engine` 343.95 mW | cluster-closure-3 and top-closure-4 sign-off | `fie_cluster` 66.864 mW (standard cells 7.82 mW, from 13.52); `fie_engine` not yet run (about 321 mW projected) | cluster-power-2 sign-off |
+| throughput | full batch every 3,584 cycles | 3,584 cycles (`bench_batch_cycles`, RTL) | top-closure-4 sign-off bench | 3,584 cycles | cluster-power-2 sign-off bench |
+| cluster size | about 21,000 cells, 12 macros | 13,722 cells synthesized, 18,944 placed, 12 macros | cluster-closure-3 | 12,847 cells synthesized, 18,030 placed, 12 macros | cluster-power-2 |
+| top size | about 17,000 cells, 5 macros | 15,274 cells synthesized, 28,566 placed, 5 macros | top-closure-4 | not yet run | |
+| partition outline | 1.3:1, 54% starting utilization | 148.6 x 192.2 um (1.29:1, 28,568 um2 against the goal of 28,600), 54.1% as sized, 56.5% routed | cluster-closure-3 | unchanged, 56.2% routed | cluster-power-2 |
+| top outline | strip about 3:1, channels at most 12 um | 765 x 236 um (3.24:1, 180,529 um2 against the goal of 180,600), 11.95 um channels | own check and sign-off goals, top-closure-4 | unchanged (same floorplan) | |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.81% (VDD), 0.56% (VSS); top 1.44% (VDD), 1.69% (VSS) (estimates) | cluster-closure-3 and top-closure-4 sign-off | partition 0.807% (VDD), 0.556% (VSS) (estimates); top not yet run | cluster-power-2 sign-off |
+| scan | every chain shifts, `scan_out` known after reset | 21 chains shift through the flat routed netlist; every `scan_out` 0 after reset | own checks, top-closure-4 | not yet run | |
+| SLVT share | at most 32% of cells | 4.17% in the routed top (1,192 cells), 0.00% in the routed partition, 1.14% over the chip | own check, top-closure-4 | partition 0.2% of cells (its final stage report); the own check and the top not yet run | cluster-power-2 |
+| broadcast and leaf-return latency | at most 4 cycles, equal in all four placements | 4 and 4 edges in all four placements, flat routed netlist simulation | own check, top-closure-4 | not yet run | |
+| flat timing with parasitics | closed across both levels | closed: setup +10.0 ps (func, SS), hold +8.7 ps (FF), both modes pass | own check, top-closure-4 | not yet run | |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 
