@@ -67,7 +67,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 
     make signoff
 
-rebuilds both levels to GDS (the partition on 12 threads and the top on 14; `CLUSTER_THREADS` and `ENGINE_THREADS` change that), runs `signoff run --record` on `fie_cluster` beside the top's layout and then on `fie_engine` (both modes), and then the project's own checks on the signed-off netlists and parasitics: flat timing across both levels at SS and FF in both modes, the flat-netlist latency simulation in all four placements, the scan shift through all 21 chains, the four-state reset simulation, the SLVT share, and the outline, channels and clock figures. It writes `build/signoff/results.txt`. Only SIGNOFF PASS from the `signoff` command is sign-off; the own checks cover what it leaves out.
+rebuilds both levels to GDS (the partition on 12 threads and the top on 14; `CLUSTER_THREADS` and `ENGINE_THREADS` change that), runs `signoff run --record` on `fie_cluster` beside the top's layout and then on `fie_engine` (both modes), and then the project's own checks on the signed-off netlists and parasitics: flat timing across both levels at SS and FF in both modes, the flat-netlist latency simulation in all four placements, the scan shift through all 21 chains, the four-state reset simulation, the SLVT share, the outline, channels and clock figures, and the split of each level's sign-off power into classes with its self-test. It writes `build/signoff/results.txt`. Only SIGNOFF PASS from the `signoff` command is sign-off; the own checks cover what it leaves out.
 
     make handoff
     make figures LEVEL=fie_engine
