@@ -171,5 +171,13 @@ power-classes:
 # each read back and checked (flow/handoff.sh, flow/handoff_check.sh)
 .PHONY: handoff
 handoff:
+	@rm -f build/handoff/passed
 	bash flow/handoff.sh
 	bash flow/handoff_check.sh
+	@touch build/handoff/passed
+
+# the release bars of both levels, only after a whole make signoff with no
+# failure and a make handoff that passed after it (flow/release.sh)
+.PHONY: release
+release:
+	bash flow/release.sh

@@ -70,10 +70,11 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 rebuilds both levels to GDS (the partition on 12 threads and the top on 14; `CLUSTER_THREADS` and `ENGINE_THREADS` change that), runs `signoff run --record` on `fie_cluster` beside the top's layout and then on `fie_engine` (both modes), and then the project's own checks on the signed-off netlists and parasitics: flat timing across both levels at SS and FF in both modes, the flat-netlist latency simulation in all four placements, the scan shift through all 21 chains, the four-state reset simulation, the SLVT share, the outline, channels and clock figures, and the split of each level's sign-off power into classes with its self-test. It writes `build/signoff/results.txt`. Only SIGNOFF PASS from the `signoff` command is sign-off; the own checks cover what it leaves out.
 
     make handoff
+    make release
     make figures LEVEL=fie_engine
     make power-classes LEVEL=fie_cluster
 
-The first builds the hand-off views above. The second sets the top's final-stage timing figures beside sign-off's per mode and corner. The third splits a level's sign-off power report (`build/signoff/LEVEL/`) into memories, `power.macro_mw`, partitions, sequential, clock, port, repair and hold buffers, repeaters, logic and leakage (`checks/power/classes.py`; `make signoff` runs it on both levels, and its self-test on three bad copies of the partition's report). Stage targets, with `LEVEL=fie_cluster` or `LEVEL=fie_engine`:
+The first builds the hand-off views above. The second runs `signoff run --release` on both levels side by side (into `build/signoff-release/`), and refuses to start unless `make signoff` ended with no failure and `make handoff` passed after it (flow/release.sh). The third sets the top's final-stage timing figures beside sign-off's per mode and corner. The fourth splits a level's sign-off power report (`build/signoff/LEVEL/`) into memories, `power.macro_mw`, partitions, sequential, clock, port, repair and hold buffers, repeaters, logic and leakage (`checks/power/classes.py`; `make signoff` runs it on both levels, and its self-test on three bad copies of the partition's report). Stage targets, with `LEVEL=fie_cluster` or `LEVEL=fie_engine`:
 
     make synth | floorplan | pdn | place | cts | route | eco | finish | gds | image | abstract | views | check
 
