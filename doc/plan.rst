@@ -847,6 +847,13 @@ mW. A cluster's macros draw 8 x 1.5 + 4 x 0.6 = 14.4 mW and the top's 4 x
 1.5 + 0.6 = 6.6 mW. Cell power comes from the sustained workload of the
 testbench.
 
+Release 1.1 bounds the power at TT on that workload: the partition at most
+70.0 mW and the engine at most 333.0 mW (release 1.0: 72.57 and 343.95 mW,
+cluster-closure-3 and top-closure-4). The partition of release 1.1 draws
+66.864 mW, 7.82 mW of it in standard cells (cluster-power-2); the engine's
+figure comes with its first build on that partition. The memories' clocks
+and accesses are as in release 1.0 (runs/power-recovery.rst).
+
 The static drop is held within 3% of the supply on each rail, shared as 1.0%
 in the partition and 2.0% in the top, because the two levels' drops add. The
 partition's grid runs M1 and M2 rails and M5 and M6 straps, with its supply
