@@ -69,11 +69,14 @@ and to the release's figure), split by ``checks/power/classes.py``:
      - 568
      - 0.321
    * - repair buffers
-     - 2,513
-     - 5.147
+     - 2,426
+     - 4.847
    * - hold buffers
      - 3,176
      - 1.006
+   * - repeaters of long wires
+     - 87
+     - 0.301
    * - logic
      - (every other cell)
      - 3.026
@@ -90,7 +93,9 @@ final netlist of cluster-rebuild-3) drives all of it: the feature word
 gate is open 92% of the cycles and the lanes' clock gates about 84%, while
 ``bcast_load_en`` is high 2.5% of the time.
 
-Repair buffers (5.15 mW). Of the 2,513, 1,831 stand on trees rooted at the
+Repair buffers and repeaters (5.15 mW: 4.85 mW in 2,426 repair buffers,
+0.30 mW in 87 repeaters of long wires). Of these 2,513, 1,831 stand on
+trees rooted at the
 inverters behind the feature registers' QN outputs (3.93 mW) and 370 on
 trees rooted at the feature registers themselves (0.80 mW). The lower half
 of the feature word, ``feat_q[255:0]``, is the write data of all eight node
@@ -270,13 +275,17 @@ own rule (RAM idle pins, unused reads, word order or scan mode).
      - 0.254
      - 0.336
    * - repair buffers
-     - 5.147 (2,513)
-     - 5.194 (3,162)
-     - 1.366 (2,444)
+     - 4.847 (2,426)
+     - 5.194 (3,162, repeaters included)
+     - 1.364 (2,415)
    * - hold buffers
      - 1.006 (3,176)
      - 0.509 (1,878)
      - 0.682 (2,296)
+   * - repeaters of long wires
+     - 0.301 (87)
+     - (with the repair buffers)
+     - 0.003 (29)
    * - logic
      - 3.026
      - 2.622
@@ -297,8 +306,8 @@ figure for cluster-rebuild-3's final database is 0.06 mW above sign-off's).
 It would have missed the goal.
 
 Of the 5.71 mW recovered in the standard cells (13.52 to 7.82 mW), the
-repair buffers give 3.78 mW, nearly all from the stores' write data held
-still; the logic 1.23 mW, from RVT and from the feature inverters, which
+repair buffers and repeaters give 3.78 mW, nearly all from the stores'
+write data held still; the logic 1.23 mW, from RVT and from the feature inverters, which
 the isolating gates took in (bits 10, 100 and 220 now leave their
 registers through one NOR2 towards the stores and a net of 26 to 28 um to
 the lanes); the hold buffers

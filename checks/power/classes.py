@@ -13,9 +13,10 @@ at the report's corner:
   sequential     flip-flops and latches (internal and switching)
   clock          clock tree buffers and clock gates
   port buffers   the buffers at the level's ports
-  repair buffers electrical and setup repair (placement, tree, routing, ECO)
+  repair buffers electrical and setup repair (placement, tree, routing, ECO):
+                 buffers, split loads and cloned drivers
   hold buffers   hold repair
-  repeaters      wire repeaters of the band's plan
+  repeaters      the repeaters of long wires
   logic          every other standard cell
   leakage        leakage of every standard cell
 
@@ -41,11 +42,11 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP|TIEHI|TIELO)")
 
 # instance name prefixes of the flow's buffers, in order
 RULES = [
-    ("clock", re.compile(r"^(clkbuf|clkload|delaybuf|clknet|cts)")),
+    ("clock", re.compile(r"^(clkbuf|clkload|delaybuf|clknet|clksplit|clkrep|clkdly)")),
     ("hold buffers", re.compile(r"^hold")),
     ("port buffers", re.compile(r"^(input|output)\d")),
-    ("repeaters", re.compile(r"^(repeater|band_rep|bus_rep)")),
-    ("repair buffers", re.compile(r"^(place|cts|route|eco|finish|rebuffer|split|wire|load|gain|max_cap|max_slew|mid|vt)")),
+    ("repeaters", re.compile(r"^wire\d")),
+    ("repair buffers", re.compile(r"^(place|rebuffer|split|clone|load|load_slew|gain|route|eco|finish)\d")),
 ]
 
 CLASSES = ["memories", "macro_mw", "partitions", "sequential", "clock", "port buffers",
