@@ -143,8 +143,9 @@ Attempts
 Tree-stage estimates first: the clock tree stage's database, placement
 parasitics, TT, with the register and port activity of cluster-rebuild-3's
 workload annotated and the rest propagated (``ana`` scripts in scratch
-runs, not committed). On cluster-rebuild-3's own final database this
-estimate gives 13.58 mW of standard cells against sign-off's 13.52 mW.
+runs, not committed); its repair column includes the repeaters of long
+wires. On cluster-rebuild-3's own final database this estimate gives
+13.58 mW of standard cells against sign-off's 13.52 mW.
 
 .. list-table::
    :header-rows: 1
