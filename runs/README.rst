@@ -484,3 +484,13 @@ rest on the SRAMs' typical-only timing views are estimates.
      - 0
      - 0 (router); drc pass
      - 28,568 die
+   * - top-power-trial-1
+     - db4bc96's flow on cluster-power-2's views, 12 threads, beside the partition's sign-off
+     - ``fie_engine``
+     - a trial of the top on the partition of release 1.1; routing stage reached within the session, the rest not seen (runs/power-recovery.rst, section Engine)
+     - -210.1 (placement, TNS -9,369 against -1,481 in top-rebuild-3); -221.6 (tree stage); -120.3 after repair on global routes (top-closure-4: -64.6), ``u_ingest.read_pointer_reg`` to the feature buffer's write data
+     - -1,350 (global routes)
+     - -5.9 (FF, global routes)
+     - not recorded
+     - not routed within the session
+     - 180,529 die

@@ -324,3 +324,41 @@ engine's sign-off power of release 1.0 (343.95 mW) would fall to about
 321 mW with the top's own cells as they were (a projection, not a run).
 The engine's run of release 1.1 is recorded in runs/release-1.1.rst once
 it has been made.
+
+Engine
+------
+
+The engine of release 1.1 has not been built to sign-off yet. A trial of
+the top on cluster-power-2's views (top-power-trial-1, db4bc96's flow, 12
+threads beside the partition's sign-off) shows what to expect:
+
+* The partition's views ask the top for 3 to 4 ps more hold at the
+  ``bcast_feat`` pins than release 1.0's did (hold constraint at FF 43.8 to
+  73.0 ps against 39.7 to 70.1 ps over the 512 bits, timing views of
+  cluster-power-2 and cluster-rebuild-3), so the 10 ps budget comes to the
+  top mostly as the faster tree's shorter insertion delay.
+* The top's tree stage inserted 2,696 hold buffers (2,545 in top-rebuild-3,
+  release 1.0's inputs). In top-rebuild-3, 1,618 of the 2,545 stand on scan
+  shift paths (Q to SI between registers of different clock branches, a
+  hold check in both modes since the flow times SI with ``scan_en``
+  released) and 575 behind the ``in_`` ports, whose minimum of 0 is the
+  specification's.
+* Its placement reads -210.1 ps of setup at SS with a TNS of -9,369 ps,
+  against -202.1 and -1,481 ps for release 1.0's inputs (top-rebuild-3),
+  all in the west column: the ingest's entry registers and the feature
+  buffer's write data, from ``u_ingest.read_pointer_reg`` through the
+  write multiplexer. After repair on global routes it reads -120.3 ps at
+  SS and -5.9 ps of hold at FF (release 1.0's top-closure-4: -64.6 ps).
+  Whether the ECO stage and the final stage's swaps close it, as they
+  closed -18.3 ps of routed slack in top-closure-4, was not seen within
+  the session.
+
+The top's own power classes of release 1.0 (the issue's figures from its
+sign-off report; the top's sign-off folder was not rebuilt here): 4,395
+placement repair buffers, most of them on the feature word's way from the
+feature buffer's banks in the west column to the S0 station registers in
+the band (seven buffers a bit at the tree stage of top-rebuild-3); 3,436
+repeaters of long wires along the band; the hold buffers above. No top
+change is made in this release: the projection of the engine's power
+(about 321 mW) meets its goal on the partition's recovery alone.
+
