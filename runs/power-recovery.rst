@@ -353,8 +353,8 @@ threads beside the partition's sign-off) shows what to expect:
   closed -18.3 ps of routed slack in top-closure-4, was not seen within
   the session.
 
-The top's own power classes of release 1.0 (the issue's figures from its
-sign-off report; the top's sign-off folder was not rebuilt here): 4,395
+The top's own power classes of release 1.0 (from the sign-off power
+report of top-rebuild-2; no top sign-off folder was rebuilt here): 4,395
 placement repair buffers, most of them on the feature word's way from the
 feature buffer's banks in the west column to the S0 station registers in
 the band (seven buffers a bit at the tree stage of top-rebuild-3); 3,436
