@@ -348,10 +348,11 @@ threads beside the partition's sign-off) shows what to expect:
   all in the west column: the ingest's entry registers and the feature
   buffer's write data, from ``u_ingest.read_pointer_reg`` through the
   write multiplexer. After repair on global routes it reads -120.3 ps at
-  SS and -5.9 ps of hold at FF (release 1.0's top-closure-4: -64.6 ps).
+  SS and -5.9 ps of hold at FF, within the range of earlier tops at that
+  point (-174.7 ps in top-closure-1, -134.4 ps in top-closure-3, -64.6 ps
+  in top-closure-4, whose routed extraction then read -18.4 and -18.3 ps).
   Whether the ECO stage and the final stage's swaps close it, as they
-  closed -18.3 ps of routed slack in top-closure-4, was not seen within
-  the session.
+  closed top-closure-4, was not seen within the session.
 
 The top's own power classes of release 1.0 (from the sign-off power
 report of top-rebuild-2; no top sign-off folder was rebuilt here): 4,395
