@@ -246,7 +246,11 @@ the goal of 70.0 mW, die 28,568 um2. Setup +52.1 ps at SS, hold +19.8 ps at
 FF, IR drop 0.807%, port skew 19.5 ps, clock slew 39.5 ps, 18,030 cells
 placed, 12,847 synthesized. ``equiv``, ``rtl``, ``bench``, ``gatesim`` and
 ``mutants`` pass on the changed RTL; the mutants check set six aside by its
-own rule (RAM idle pins, unused reads, word order or scan mode).
+own rule (RAM idle pins, unused reads, word order or scan mode). A
+``--release`` run of the same build (08:56 to 09:45, beside the top's
+trial, before any ``make handoff``, so not release 1.1's release run):
+SIGNOFF PASS, 29 checks, record compared 15 of 15
+(runs/signoff-release-trial-fie_cluster-power2.txt).
 
 .. list-table::
    :header-rows: 1
