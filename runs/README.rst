@@ -487,10 +487,10 @@ rest on the SRAMs' typical-only timing views are estimates.
    * - top-power-trial-1
      - db4bc96's flow on cluster-power-2's views, 12 threads, beside the partition's sign-off
      - ``fie_engine``
-     - a trial of the top on the partition of release 1.1; routing stage reached within the session, the rest not seen (runs/power-recovery.rst, section Engine)
-     - -210.1 (placement, TNS -9,369 against -1,481 in top-rebuild-3); -221.6 (tree stage); -120.3 after repair on global routes (top-closure-4: -64.6), ``u_ingest.read_pointer_reg`` to the feature buffer's write data
-     - -1,350 (global routes)
-     - -5.9 (FF, global routes)
+     - a trial of the top on the partition of release 1.1; routed (0 router markers), ECO stage under way (runs/power-recovery.rst, section Engine)
+     - -210.1 (placement, TNS -9,369 against -1,481 in top-rebuild-3); -221.6 (tree stage); -120.3 after repair on global routes (top-closure-4: -64.6), ``u_ingest.read_pointer_reg`` to the feature buffer's write data; -22.5 (routed, extracted; top-closure-4: -18.3)
+     - -1,350 (global routes); -524.7 (routed)
+     - -5.9 (FF, global routes); -2.9 (FF, routed)
      - not recorded
-     - not routed within the session
+     - 0 router markers
      - 180,529 die

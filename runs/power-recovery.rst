@@ -355,8 +355,10 @@ threads beside the partition's sign-off) shows what to expect:
   SS and -5.9 ps of hold at FF, within the range of earlier tops at that
   point (-174.7 ps in top-closure-1, -134.4 ps in top-closure-3, -64.6 ps
   in top-closure-4, whose routed extraction then read -18.4 and -18.3 ps).
-  Whether the ECO stage and the final stage's swaps close it, as they
-  closed top-closure-4, was not seen within the session.
+  Routed and extracted (routing stage, 07:57 to 10:08), it reads -22.5 ps
+  of setup at SS (TNS -524.7 ps) and -2.9 ps of hold at FF, beside
+  top-closure-4's -18.3 ps at the same point, which its ECO stage and final
+  swaps took to +5.9 ps. Its ECO stage started at 10:08.
 
 The top's own power classes of release 1.0 (from the sign-off power
 report of top-rebuild-2; no top sign-off folder was rebuilt here): 4,395

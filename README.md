@@ -12,7 +12,7 @@ Bogan-FIE is the gradient-boosted forest inference engine of a tabular-inference
 - `fie_engine` has not yet been built and signed off on this partition: its sign-off, the project's own checks, `make handoff` and the `--release` runs of release 1.1 are still to be made, from one clean `make signoff` of the final commit. Until then the engine's figures below are release 1.0's, and its power goal is met only by projection (about 321 mW: four copies 5.71 mW lower each, the top's own cells as in release 1.0).
 - `signoff/pending` is empty.
 
-Still open: a trial of the top on the partition of release 1.1 (top-power-trial-1, runs/power-recovery.rst) read -120.3 ps of setup at SS after the routing stage's repair on global routes, in the west column's write path into the feature buffer, within the range of earlier tops there (-174.7 to -64.6 ps); whether the ECO and final stages close it was not seen. Two builds of release 1.0 (top-closure-4 and top-rebuild-2, runs/release-1.0.rst) differ at the top by 4.0 ps of setup, 1.5 ps of hold and 3.2 ps of port skew, below the margins of either; the `in_` paths into the ingest's entry registers hold the worst setup (+5.5 ps) and the worst hold (+6.5 ps in top-rebuild-2), short of the 10 ps that the final stage and the ECO stage aim at; the mutants that survive stay as argued in the run records.
+Still open: a trial of the top on the partition of release 1.1 (top-power-trial-1, runs/power-recovery.rst) read -120.3 ps of setup at SS after the routing stage's repair on global routes, in the west column's write path into the feature buffer, within the range of earlier tops there (-174.7 to -64.6 ps); routed and extracted it read -22.5 ps (release 1.0's top: -18.3 ps, which its ECO and final stages closed); its own ECO and final stages were not seen to the end. Two builds of release 1.0 (top-closure-4 and top-rebuild-2, runs/release-1.0.rst) differ at the top by 4.0 ps of setup, 1.5 ps of hold and 3.2 ps of port skew, below the margins of either; the `in_` paths into the ingest's entry registers hold the worst setup (+5.5 ps) and the worst hold (+6.5 ps in top-rebuild-2), short of the 10 ps that the final stage and the ECO stage aim at; the mutants that survive stay as argued in the run records.
 
 ## Targets and results
 
