@@ -358,7 +358,9 @@ threads beside the partition's sign-off) shows what to expect:
   Routed and extracted (routing stage, 07:57 to 10:08), it reads -22.5 ps
   of setup at SS (TNS -524.7 ps) and -2.9 ps of hold at FF, beside
   top-closure-4's -18.3 ps at the same point, which its ECO stage and final
-  swaps took to +5.9 ps. Its ECO stage started at 10:08.
+  swaps took to +5.9 ps. Its ECO stage (from 10:08) repaired to 0.0 ps of
+  setup at SS and +10.0 ps of hold at FF on those wires, with 18 buffers
+  and 140 hold buffers, before routing the whole top again.
 
 The top's own power classes of release 1.0 (from the sign-off power
 report of top-rebuild-2; no top sign-off folder was rebuilt here): 4,395
