@@ -30,6 +30,7 @@ module fie_engine
 
   // resets
   logic                          reset_n;
+  logic                          domain_reset_n;
   logic                          ring_reset_n;
   logic                          ring_reset_clk_n;
   logic                          clk_reset_ring_n;
@@ -148,14 +149,20 @@ module fie_engine
     .q   (clk_reset_ring_n)
   );
 
+  // The port handshakes clear from the synchronizer and the rest of the
+  // domain an edge later, so that the last beat or score that the ports
+  // pass is discarded with the domain's state, never taken by logic that
+  // is already in reset.
   always_ff @(posedge clk) begin
-    cluster_reset_n <= reset_n;
+    domain_reset_n <= reset_n;
+    cluster_reset_n <= domain_reset_n;
   end
 
   // west block
   fie_ingest u_ingest (
     .clk              (clk),
-    .reset_n          (reset_n),
+    .port_reset_n     (reset_n),
+    .reset_n          (domain_reset_n),
     .enable           (shadow_enable),
     .in_valid         (in_valid),
     .in_ready         (in_ready),
@@ -187,7 +194,7 @@ module fie_engine
 
   fie_sequencer u_sequencer (
     .clk              (clk),
-    .reset_n          (reset_n),
+    .reset_n          (domain_reset_n),
     .scan_en          (scan_en),
     .shadow_enable    (shadow_enable),
     .shadow_base      (shadow_base),
@@ -219,7 +226,7 @@ module fie_engine
 
   fie_feature_buffer u_feature_buffer (
     .clk            (clk),
-    .reset_n        (reset_n),
+    .reset_n        (domain_reset_n),
     .scan_en        (scan_en),
     .write_low      (write_low),
     .write_high     (write_high),
@@ -239,7 +246,7 @@ module fie_engine
     .LOAD_ENABLES (4)
   ) u_s0 (
     .clk           (clk),
-    .reset_n       (reset_n),
+    .reset_n       (domain_reset_n),
     .scan_en       (scan_en),
     .cmd_valid_in  (cmd_valid),
     .op_in         (cmd_op),
@@ -268,7 +275,7 @@ module fie_engine
     .LOAD_ENABLES (1)
   ) u_s1_0 (
     .clk           (clk),
-    .reset_n       (reset_n),
+    .reset_n       (domain_reset_n),
     .scan_en       (scan_en),
     .cmd_valid_in  (trunk_cmd_valid),
     .op_in         (trunk_op),
@@ -314,7 +321,7 @@ module fie_engine
 
   fie_leaf_station u_leaf_c0_0 (
     .clk      (clk),
-    .reset_n  (reset_n),
+    .reset_n  (domain_reset_n),
     .valid_in (leaf_valid[0]),
     .sum_in   (leaf_sum[0]),
     .valid    (return_valid[0][0]),
@@ -323,7 +330,7 @@ module fie_engine
 
   fie_leaf_station u_leaf_c0_1 (
     .clk      (clk),
-    .reset_n  (reset_n),
+    .reset_n  (domain_reset_n),
     .valid_in (return_valid[0][0]),
     .sum_in   (return_sum[0][0]),
     .valid    (return_valid[0][1]),
@@ -332,7 +339,7 @@ module fie_engine
 
   fie_leaf_station u_leaf_c0_2 (
     .clk      (clk),
-    .reset_n  (reset_n),
+    .reset_n  (domain_reset_n),
     .valid_in (return_valid[0][1]),
     .sum_in   (return_sum[0][1]),
     .valid    (return_valid[0][2]),
@@ -347,7 +354,7 @@ module fie_engine
     .LOAD_ENABLES (1)
   ) u_s1_1 (
     .clk           (clk),
-    .reset_n       (reset_n),
+    .reset_n       (domain_reset_n),
     .scan_en       (scan_en),
     .cmd_valid_in  (trunk_cmd_valid),
     .op_in         (trunk_op),
@@ -393,7 +400,7 @@ module fie_engine
 
   fie_leaf_station u_leaf_c1_0 (
     .clk      (clk),
-    .reset_n  (reset_n),
+    .reset_n  (domain_reset_n),
     .valid_in (leaf_valid[1]),
     .sum_in   (leaf_sum[1]),
     .valid    (return_valid[1][0]),
@@ -402,7 +409,7 @@ module fie_engine
 
   fie_leaf_station u_leaf_c1_1 (
     .clk      (clk),
-    .reset_n  (reset_n),
+    .reset_n  (domain_reset_n),
     .valid_in (return_valid[1][0]),
     .sum_in   (return_sum[1][0]),
     .valid    (return_valid[1][1]),
@@ -411,7 +418,7 @@ module fie_engine
 
   fie_leaf_station u_leaf_c1_2 (
     .clk      (clk),
-    .reset_n  (reset_n),
+    .reset_n  (domain_reset_n),
     .valid_in (return_valid[1][1]),
     .sum_in   (return_sum[1][1]),
     .valid    (return_valid[1][2]),
@@ -426,7 +433,7 @@ module fie_engine
     .LOAD_ENABLES (1)
   ) u_s1_2 (
     .clk           (clk),
-    .reset_n       (reset_n),
+    .reset_n       (domain_reset_n),
     .scan_en       (scan_en),
     .cmd_valid_in  (trunk_cmd_valid),
     .op_in         (trunk_op),
@@ -472,7 +479,7 @@ module fie_engine
 
   fie_leaf_station u_leaf_c2_0 (
     .clk      (clk),
-    .reset_n  (reset_n),
+    .reset_n  (domain_reset_n),
     .valid_in (leaf_valid[2]),
     .sum_in   (leaf_sum[2]),
     .valid    (return_valid[2][0]),
@@ -481,7 +488,7 @@ module fie_engine
 
   fie_leaf_station u_leaf_c2_1 (
     .clk      (clk),
-    .reset_n  (reset_n),
+    .reset_n  (domain_reset_n),
     .valid_in (return_valid[2][0]),
     .sum_in   (return_sum[2][0]),
     .valid    (return_valid[2][1]),
@@ -490,7 +497,7 @@ module fie_engine
 
   fie_leaf_station u_leaf_c2_2 (
     .clk      (clk),
-    .reset_n  (reset_n),
+    .reset_n  (domain_reset_n),
     .valid_in (return_valid[2][1]),
     .sum_in   (return_sum[2][1]),
     .valid    (return_valid[2][2]),
@@ -505,7 +512,7 @@ module fie_engine
     .LOAD_ENABLES (1)
   ) u_s1_3 (
     .clk           (clk),
-    .reset_n       (reset_n),
+    .reset_n       (domain_reset_n),
     .scan_en       (scan_en),
     .cmd_valid_in  (trunk_cmd_valid),
     .op_in         (trunk_op),
@@ -551,7 +558,7 @@ module fie_engine
 
   fie_leaf_station u_leaf_c3_0 (
     .clk      (clk),
-    .reset_n  (reset_n),
+    .reset_n  (domain_reset_n),
     .valid_in (leaf_valid[3]),
     .sum_in   (leaf_sum[3]),
     .valid    (return_valid[3][0]),
@@ -560,7 +567,7 @@ module fie_engine
 
   fie_leaf_station u_leaf_c3_1 (
     .clk      (clk),
-    .reset_n  (reset_n),
+    .reset_n  (domain_reset_n),
     .valid_in (return_valid[3][0]),
     .sum_in   (return_sum[3][0]),
     .valid    (return_valid[3][1]),
@@ -569,7 +576,7 @@ module fie_engine
 
   fie_leaf_station u_leaf_c3_2 (
     .clk      (clk),
-    .reset_n  (reset_n),
+    .reset_n  (domain_reset_n),
     .valid_in (return_valid[3][1]),
     .sum_in   (return_sum[3][1]),
     .valid    (return_valid[3][2]),
@@ -582,7 +589,7 @@ module fie_engine
   // east block
   fie_accumulator u_accumulator (
     .clk           (clk),
-    .reset_n       (reset_n),
+    .reset_n       (domain_reset_n),
     .leaf_valid_in (accumulate_valid),
     .leaf_sum_in   (accumulate_sum),
     .base          (leaf_base),
@@ -601,7 +608,8 @@ module fie_engine
 
   fie_score_out u_score_out (
     .clk              (clk),
-    .reset_n          (reset_n),
+    .port_reset_n     (reset_n),
+    .reset_n          (domain_reset_n),
     .window_done      (window_done),
     .leaf_bank        (leaf_bank),
     .leaf_count       (leaf_count),
@@ -621,7 +629,7 @@ module fie_engine
   // south band
   fie_ring u_ring (
     .clk              (clk),
-    .reset_n          (reset_n),
+    .reset_n          (domain_reset_n),
     .ring_reset_clk_n (ring_reset_clk_n),
     .ring_clk         (ring_clk),
     .ring_reset_n     (ring_reset_n),

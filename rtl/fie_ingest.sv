@@ -2,6 +2,7 @@ module fie_ingest
   import fie_pkg::*;
 (
   input  logic         clk,
+  input  logic         port_reset_n,
   input  logic         reset_n,
   input  logic         enable,
 
@@ -132,15 +133,21 @@ module fie_ingest
   end
 
   always_ff @(posedge clk) begin
+    if (!port_reset_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= enable & ((entry_count_next + {1'b0, in_ready}) < 2'(DEPTH));
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       arrival_ready <= 1'b0;
-      in_ready <= 1'b0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       entry_count <= '0;
     end else begin
       arrival_ready <= in_ready;
-      in_ready <= enable & ((entry_count_next + {1'b0, in_ready}) < 2'(DEPTH));
       write_pointer <= write_index;
       read_pointer <= read_pointer ^ pop;
       entry_count <= entry_count_next;

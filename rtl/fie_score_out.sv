@@ -2,6 +2,7 @@ module fie_score_out
   import fie_pkg::*;
 (
   input  logic        clk,
+  input  logic        port_reset_n,
   input  logic        reset_n,
 
   input  logic        window_done,
@@ -119,11 +120,18 @@ module fie_score_out
   assign pointer_if_stall = !take_if_stall ? read_pointer : (read_pointer == 2'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
 
   always_ff @(posedge clk) begin
+    if (!port_reset_n) begin
+      score_valid <= 1'b0;
+    end else begin
+      score_valid <= score_ready ? take_if_ready : (score_valid | take_if_stall);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       entry_count <= '0;
-      score_valid <= 1'b0;
       batch_done <= 1'b0;
     end else begin
       if (return_valid) begin
@@ -131,7 +139,6 @@ module fie_score_out
       end
       read_pointer <= score_ready ? pointer_if_ready : pointer_if_stall;
       entry_count <= score_ready ? count_if_ready : count_if_stall;
-      score_valid <= score_ready ? take_if_ready : (score_valid | take_if_stall);
       batch_done <= score_ready ? (score_valid & score_last) : 1'b0;
     end
   end

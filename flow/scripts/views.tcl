@@ -55,6 +55,131 @@ if {$routed} {
 set view $views/$::env(TOP)_$corner.lib
 write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $view.partial
 
+# derated setup and hold arcs
+# write_timing_model sets the SDC's derates aside, and the level above
+# derates only delay arcs, so the check arcs would lose the OCV of the
+# block's clock insertion and input paths. Each input's worst check is
+# timed again, as write_timing_model times it (an unclocked arrival of 0,
+# margin = data - clock + check for setup, clock - data + check for hold),
+# first without the derates, where it must equal the written arc, then
+# with them, and the derated margin replaces the arc.
+proc check_margins {port} {
+  set margins {}
+  foreach {rf from} {rise -rise_from fall -fall_from} {
+    foreach {kind delay} {setup max hold min} {
+      set ends [find_timing_paths $from $port -path_delay $delay -group_path_count 20 -endpoint_path_count 1]
+      foreach end $ends {
+        if {![$end is_check]} {
+          continue
+        }
+        set data [sta::time_sta_ui [$end data_arrival_time]]
+        set clock [sta::time_sta_ui [$end target_clk_delay]]
+        set check [sta::time_sta_ui [$end margin]]
+        set margin [expr {$kind eq "setup" ? $data - $clock + $check : $clock - $data + $check}]
+        set edge [$end target_clk_edge]
+        set key [list $kind [get_name [$edge clock]] [dict get {^ rise v fall} [$edge transition]] $rf]
+        if {![dict exists $margins $key] || $margin > [dict get $margins $key]} {
+          dict set margins $key $margin
+        }
+      }
+    }
+  }
+  return $margins
+}
+
+set derates {}
+foreach line [split $constraints \n] {
+  if {[regexp {^\s*set_timing_derate\s} $line]} {
+    lappend derates $line
+  }
+}
+if {[llength $derates] == 0} {
+  error "views.tcl: no set_timing_derate in $::env(SDC_FILE)"
+}
+set clock_ports {}
+set clocks [all_clocks]
+foreach clock $clocks {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend inputs $port
+  }
+}
+foreach clock $clocks {
+  unset_input_delay -clock $clock $inputs
+  unset_input_delay -clock $clock -clock_fall $inputs
+}
+# an unclocked arrival is left untimed here, so a virtual clock launches it
+create_clock -name view_launch -period [get_property [get_clocks clk] period]
+set_input_delay 0 -clock view_launch $inputs
+
+unset_timing_derate
+set plain {}
+foreach port $inputs {
+  dict set plain [get_full_name $port] [check_margins $port]
+}
+foreach line $derates {
+  eval $line
+}
+set derated {}
+foreach port $inputs {
+  dict set derated [get_full_name $port] [check_margins $port]
+}
+
+# rewrite the scalar constraints of each input's setup and hold groups
+set stream [open $view.partial]
+set lines [split [read $stream] \n]
+close $stream
+set rewritten {}
+set pin ""
+set related ""
+set type ""
+set replaced 0
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set pin $name
+  } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> name]} {
+    set related $name
+  } elseif {[regexp {^\s*timing_type : (setup|hold)_(rising|falling);} $line -> kind edge]} {
+    set type [list $kind [dict get {rising rise falling fall} $edge]]
+  } elseif {[regexp {^\s*timing\(\) \{} $line]} {
+    set type ""
+  } elseif {$type ne "" && [regexp {^(\s*)(rise|fall)_constraint\(scalar\)} $line -> indent rf]} {
+    set constraint $rf
+  } elseif {$type ne "" && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent value]} {
+    lassign $type kind edge
+    # the related pin is the clock's port, which names the clock here
+    set clock ""
+    foreach candidate [all_clocks] {
+      if {$related in [lmap source [get_property $candidate sources] {get_full_name $source}]} {
+        set clock [get_name $candidate]
+      }
+    }
+    set key [list $kind $clock $edge $constraint]
+    if {![dict exists $plain $pin $key] || ![dict exists $derated $pin $key]} {
+      error "views.tcl: no timed $key for $pin in $view.partial ([dict keys [dict get $plain $pin]])"
+    }
+    set written [dict get $plain $pin $key]
+    if {abs($written - $value) > 0.01} {
+      error "views.tcl: $pin $key timed again at $written ps, written at $value ps"
+    }
+    set line [format {%svalues("%.5f");} $indent [dict get $derated $pin $key]]
+    incr replaced
+  }
+  lappend rewritten $line
+}
+if {$replaced == 0} {
+  error "views.tcl: no setup or hold arc rewritten in $view.partial"
+}
+set stream [open $view.partial w]
+puts -nonewline $stream [join $rewritten \n]
+close $stream
+puts "views.tcl: $replaced check arcs of [llength $inputs] inputs derated"
+
 # clock tree paths of an ideal clock
 # Before the tree, write_timing_model takes the raw arrivals behind the
 # clock gates (over 600 ps on the unbuffered clock net) as the partition's

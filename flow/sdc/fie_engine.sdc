@@ -111,10 +111,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $update
 set_false_path -hold -from [get_clocks ring_clk] -to $update_meta
 
 # configuration into the shadow
-# The shadow copies the ring's configuration two clk cycles after the
-# synchronized toggle is seen, at least five clk cycles after the
-# configuration last changed, and the ring cannot update again for ten. A
-# bound of two clk periods leaves three cycles of margin.
+# The shadow copies the ring's configuration at the fifth clk edge counted
+# from the first that captures the update toggle (two synchronizer
+# stages, two delay stages, copy). That edge can come just after the
+# ring edge, so the copy comes at least four clk cycles after the
+# configuration changed, and the ring cannot update again for ten. A bound
+# of two clk periods leaves two cycles of margin.
 set shadow [get_cells {shadow_enable_reg shadow_base*_reg}]
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks ring_clk] -to $shadow
 set_false_path -hold -from [get_clocks ring_clk] -to $shadow
