@@ -22,7 +22,7 @@ set block [ord::get_db_block]
 # The SDC is read in each mode, and every warning it raises is kept. A name
 # that matches nothing shows as such a warning.
 foreach check_mode {func shift} {
-  set ::env(MODE) $check_mode
+  set ::env(SIGNOFF_MODE) $check_mode
   set log $reports/check_sdc_$check_mode.log
   tee -quiet -file $log [list read_sdc $::env(SDC_FILE)]
   set stream [open $log r]
@@ -32,7 +32,7 @@ foreach check_mode {func shift} {
 }
 
 # unconstrained endpoints in the functional mode
-set ::env(MODE) func
+set ::env(SIGNOFF_MODE) func
 read_sdc $::env(SDC_FILE)
 set log $reports/check_unconstrained.log
 tee -quiet -file $log {check_setup -unconstrained_endpoints -verbose}
