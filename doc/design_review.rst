@@ -110,8 +110,8 @@ named as in ``tb/fie_engine_tb.sv``.
      - None needed, since the case does not hold as written. The budgets
        count from the mean clock arrival at the port registers, and the
        sign-off timing measures them the same way, so insertion delay is
-       not taken from the budget. The port registers are held within 30 ps
-       of that mean.
+       not taken from the budget. The port registers are held within
+       sign-off's 50 ps of that mean.
      - port timing in the sign-off run (checks ``sdc`` and ``clocks``),
        port-register skew check
    * - S2

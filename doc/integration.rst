@@ -396,9 +396,10 @@ no flip-flop has an asynchronous reset.
    * - ``rst_n``
      - ``u_reset_sync`` in ``clk``, ``u_reset_to_ring`` in ``ring_clk``
      - 50 ns
-     - ``in_ready`` and ``score_valid`` are low from the third rising
-       ``clk`` edge at which ``rst_n`` is sampled low, until the domain
-       leaves reset and an update has enabled it
+     - ``in_ready`` and ``score_valid`` are low as sampled at the fourth
+       rising ``clk`` edge at which ``rst_n`` is sampled low and at every
+       later edge, until the domain leaves reset and an update has enabled
+       it. A transfer at the first three of those edges is lost.
    * - ``ring_rst_n``
      - ``u_ring_reset_sync`` in ``ring_clk``, ``u_ring_reset_to_clk`` in
        ``clk``
@@ -407,8 +408,8 @@ no flip-flop has an asynchronous reset.
        after the release, for a release at least 1 ns before an edge, and
        a shift or update at the first two edges is ignored
 
-The 50 ns are five ring periods and count edges of both clocks, so both
-clocks must run while a reset is asserted (Plan, section Resets). After both
+The 50 ns are five ring periods and count edges of both clocks (Plan,
+section Resets). Both clocks run without stopping in ``func``. After both
 resets the engine stays disabled until the first ring update with
 ``enable`` = 1. The partitions' ``rst_n`` is driven from a register of the
 top and is not a chip pin. The SDC bounds each reset pin to the first stages

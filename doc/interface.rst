@@ -234,7 +234,10 @@ error flag 1 is set.
 The engine has two sample banks of 64 samples. A bank fills in order of
 acceptance and is closed when it holds 64 samples, when a sample with
 ``in_last`` completes, or when a model word arrives while the bank holds at
-least one sample. A closed bank is evaluated as one batch. It returns to
+least one sample. A bank is closed when its closing beat leaves the ingest
+queue. A first beat waits there while its tag write waits for the
+accumulator, so a bank that fills during the accumulation window closes
+after it. A closed bank is evaluated as one batch. It returns to
 the ingest side when the last score of its batch has left the score port.
 Banks are filled alternately, starting with bank 0 after ``rst_n``.
 
@@ -249,10 +252,10 @@ word is ignored and sets no flag.
 
 * while ``rst_n`` is asserted and until the ``clk`` domain leaves reset;
 * while the configuration's enable, as copied into the ``clk`` domain, is 0;
-* while the beat at the head of the ingest queue cannot proceed: a sample
-  whose bank is still being evaluated or scored, a first beat whose tag
-  write waits for the accumulator, or a model word that waits for earlier
-  batches.
+* while the ingest queue, which holds two beats, is full because the beat
+  at its head cannot proceed: a sample whose bank is still being evaluated
+  or scored, a first beat whose tag write waits for the accumulator, or a
+  model word that waits for earlier batches.
 
 The host may hold ``in_valid`` high for any time; the engine never requires
 a beat within a time limit.
@@ -264,7 +267,8 @@ Each accepted sample produces exactly one score, in the order in which the
 samples were accepted, across batches. A score transfers at a rising edge
 where ``score_valid`` and ``score_ready`` are both high. While
 ``score_valid`` is high and ``score_ready`` is low, ``score_valid``,
-``score_value`` and ``score_tag`` hold.
+``score_value`` and ``score_tag`` hold. With ``score_ready`` high, a
+batch's scores leave on consecutive cycles.
 
 ``score_value`` is the 32-bit two's complement sum, modulo 2^32, of the
 batch's base score and the 256 leaves that the sample reaches, each leaf
@@ -280,7 +284,9 @@ Throughput
 With ``in_valid`` always high and ``score_ready`` always high, full
 batches complete every 3,584 cycles in steady state: the last scores of two
 consecutive batches leave 3,584 cycles apart. The first score of a batch
-leaves about 3,600 cycles after its bank closes, since evaluation adds only
+leaves 3,610 cycles (7,194 at 4 lanes) from the edge that takes the beat
+closing the bank to the edge at which the first score transfers, on an
+idle, enabled engine with ``score_ready`` high, since evaluation adds only
 the pipeline fill to the batch's length.
 
 If a batch's scores have not all been read from the accumulator when the
@@ -355,9 +361,12 @@ first stands in chain bit 0. The chain's old contents leave on
      - 0
 
 ``batch_count`` counts batches whose last score has left the score port,
-while neither reset is asserted. The error flags are set in the ``clk``
-domain, hold until either reset, and are captured as they stand at the
-update.
+while neither reset is asserted. A batch whose last score leaves less than
+60 ns before ``rst_n`` is asserted, or before ``ring_rst_n`` is released,
+may or may not be counted. The error flags are set in the ``clk`` domain,
+hold until either reset, and are captured as they stand at the update. An
+update captures every batch whose last score left, and every error flag
+whose beat was taken, at least 100 ns before its ``ring_clk`` edge.
 
 An update is passed to the ``clk`` domain by a toggle and a two-flop
 synchronizer. The ``clk`` domain copies the configuration into its shadow
@@ -398,7 +407,9 @@ until the first ring update with ``enable`` = 1.
    * - ``ring_rst_n`` alone
      - shadow at its reset value (disabled) and error flags 0. Banks,
        batches in flight and scores continue. A running batch finishes with
-       its own base score. Ingest stops, since ``enable`` is 0.
+       its own base score. Ingest stops, since ``enable`` is 0. No beat
+       is taken after the fourth rising ``clk`` edge at which
+       ``ring_rst_n`` is sampled low.
      - chain, configuration, ``batch_count`` and ``ring_out`` at 0.
        Batches that end while the ring is in reset are not counted.
    * - both
@@ -406,16 +417,18 @@ until the first ring update with ``enable`` = 1.
      - as for ``ring_rst_n``
 
 After ``rst_n`` alone, an update without new shifts re-enables the engine
-with the configuration that the chain still holds.
+with the configuration that the chain still holds. An update at a
+``ring_clk`` edge before ``rst_n`` is released, or less than 3 ns after,
+may be lost.
 
 First cycles after a reset:
 
-* ``clk``: the reset acts after its two-flop synchronizer. ``in_ready``
-  and ``score_valid`` are low from the third rising edge at which ``rst_n``
-  is sampled low, and stay low until the domain leaves reset and an update
-  has enabled it. A transfer at the first two of those edges is lost with
-  the rest of the domain's state. A beat offered in the first cycle after
-  reset waits, and is taken once ``in_ready`` rises.
+* ``clk``: ``in_ready`` and ``score_valid`` are low as sampled at the
+  fourth rising edge at which ``rst_n`` is sampled low and at every later
+  edge, until the domain leaves reset and an update has enabled it. A
+  transfer at the first three of those edges is lost with the rest of the
+  domain's state. A beat offered in the first cycle after reset waits, and
+  is taken once ``in_ready`` rises.
 * ``ring_clk``: the domain leaves reset at the third rising ``ring_clk``
   edge after ``ring_rst_n`` rises, for a release at least 1 ns before an
   edge. A shift or update at the first two edges is ignored, and one at the

@@ -482,7 +482,9 @@ inside the limit of Interface, section Configuration ring. The configuration
 bits cross without synchronizers. They changed at the same ring edge as the
 toggle and cannot change again for 10 ``clk`` cycles, and the 2 extra cycles
 leave them several periods to settle. Every crossing path is bounded to 1 ns
-by a maximum delay that ignores clock latency, with no hold check.
+by a maximum delay that ignores clock latency, with no hold check, except
+the configuration into the shadow. That path is bounded to 2 ns, because the
+copy comes at least four ``clk`` cycles after the configuration changes.
 
 A batch copies the shadow's enable and base score into its own registers
 when it starts and keeps that base to its last score. The ring's status is
@@ -509,9 +511,12 @@ Resets
 Both resets are asynchronous, active low, and pass a ``fie_sync`` in their
 own domain on their raw level. The synchronized level then acts
 synchronously, and no flip-flop has an asynchronous reset. Only control
-state is reset, and wide datapath registers have no reset. The top registers
-its synchronized ``rst_n`` once more and drives each cluster's ``rst_n``
-from that register. ``rst_n`` also reaches ``ring_clk`` through its own
+state is reset, and wide datapath registers have no reset. In ``clk`` the
+port handshakes (``in_ready``, ``score_valid``) clear from the synchronized
+``rst_n``, and the rest of the domain from a register behind it, one edge
+later. A transfer that the ports pass at the last edge before they fall
+therefore reaches live logic and is discarded with the domain's state.
+Each cluster's ``rst_n`` comes from one more register behind that one. ``rst_n`` also reaches ``ring_clk`` through its own
 ``fie_sync`` and holds the batch-done edge detector in its loading state.
 ``ring_rst_n`` reaches ``clk`` through its own ``fie_sync`` and clears the
 shadow and the error flags.
@@ -520,18 +525,20 @@ Each reset must stay asserted for at least 50 ns (five ring periods). The
 figure is set by ``rst_n``, for which the ring side must hold its batch-done
 edge detector until the cleared toggle has passed its synchronizer:
 
-* about 3 ``clk`` cycles (3 ns) for ``rst_n`` to pass its ``fie_sync`` and
-  clear the toggle
+* about 4 ``clk`` cycles (4 ns) for ``rst_n`` to pass its ``fie_sync`` and
+  the domain's reset register and clear the toggle
 * up to 3 ring periods (30 ns) for the cleared toggle to pass the
   ``ring_clk`` synchronizer, one of them for a first flop that misses or
   resolves late
 * one more ring edge (10 ns) at which the detector loads the new level
   while the synchronized reset still holds.
 
-The sum is 43 ns, rounded up to 50 ns. The argument for ``ring_rst_n`` is
-the mirror image. The ring side clears the update toggle within 3 ring
-periods (30 ns), the toggle passes the ``clk`` synchronizer within 3 cycles
-(3 ns), and the detector loads it at one more edge (1 ns), 34 ns in all.
+The sum is 44 ns, rounded up to 50 ns. The argument for ``ring_rst_n`` is
+the mirror image. ``ring_rst_n`` passes the ring's synchronizer within 3
+ring periods, one of them for a first flop that misses (30 ns), and clears
+the update toggle at the next ring edge (10 ns). The toggle passes the
+``clk`` synchronizer within 3 cycles (3 ns), and the detector loads it at
+one more edge (1 ns), up to 44 ns in all.
 Neither sum takes credit for the release delay of the reset's synchronizer
 in the other domain.
 
@@ -752,8 +759,9 @@ The port budgets count from the mean clock arrival at the port registers.
 The chip's clock is balanced to the engine's registers, not to its ``clk``
 pin, and the sign-off timing measures the budgets the same way. The engine's
 clock insertion delay is therefore not taken out of a port budget. In
-return, the registers on port paths are held within 30 ps of that mean (the
-sign-off bound for ASAP7 is 5% of the period or 30 ps). The SRAM figures
+return, the registers on port paths are held within sign-off's bound of
+50 ps of that mean, and Integration, section What the chip balances, gives
+the spread that the built top holds. The SRAM figures
 rest on a typical-only timing view (218 ps clock to output, 50 ps setup and
 hold) with a 10% derate and are estimates.
 
