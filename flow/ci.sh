@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# the checks of every landing: functional sign-off groups, the cluster placed,
-# early constraint checks on both levels and the floorplan check
+# the checks of every landing: functional sign-off groups, the timing views'
+# self-test, the cluster placed, early constraint checks on both levels and
+# the floorplan check
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -28,6 +29,8 @@ for level in fie_cluster fie_engine; do
   step "$level function" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
     --out "build/signoff/ci_${level}_function" -j "$jobs"
 done
+
+step "views self-test" flow/views_selftest.sh
 
 step "fie_cluster placement" make place check check-stage LEVEL=fie_cluster NUM_THREADS="$threads"
 step "fie_cluster early" signoff run signoff/fie_cluster.toml --early build/fie_cluster/4_place.odb \

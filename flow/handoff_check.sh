@@ -30,6 +30,12 @@ libraries() {
     make --no-print-directory -s -f flow/platform.mk -f "flow/$1.mk" -f - print FLOW_HOME="$FLOW_HOME"
 }
 
+# the level's constraints, whose derates both sides of the arc check take
+constraints_of() {
+  printf 'print:\n\t@echo $(SDC_FILE)\n' |
+    make --no-print-directory -s -f flow/platform.mk -f "flow/$1.mk" -f - print FLOW_HOME="$FLOW_HOME"
+}
+
 # the Liberty of flow/handoff.sh's constraint sessions, as sign-off reads it
 signoff_libraries() {
   local level=$1 file
@@ -171,6 +177,8 @@ for level in $LEVELS; do
   outputs=${patterns#*|}
   netlist=$HANDOFF/$level/$level.v
   wrapper=$work/${level}_view.v
+  constraints=$(constraints_of $level)
+  [[ -n $constraints && -s $constraints ]] || broken "missing or empty constraints '$constraints' of $level"
   # the view alone, wrapped in a module with the level's ports
   declarations=$(grep -E '^\s*(input|output)\s' "$netlist")
   names=$(sed -E 's/.*\s([^ ;]+);\s*$/\1/' <<< "$declarations")
@@ -192,16 +200,17 @@ for level in $LEVELS; do
     [[ -n $libs ]] || broken "no Liberty list for $level at $corner"
     run_tool "$work/${level}_${corner}_netlist.log" env CHECK_LIBS="$libs $blocks" CHECK_NETLIST="$netlist" \
       CHECK_DESIGN=$level CHECK_SPEF="$spef" CHECK_INPUTS="$inputs" CHECK_OUTPUTS="$outputs" \
-      CHECK_RESULT="$work/${level}_${corner}_netlist.txt" \
+      CHECK_SDC="$constraints" CHECK_DERATES=all CHECK_RESULT="$work/${level}_${corner}_netlist.txt" \
       sta -no_init -no_splash -threads "$THREADS" -exit flow/scripts/handoff_check.tcl
     run_tool "$work/${level}_${corner}_view.log" env CHECK_LIBS="$view" CHECK_NETLIST="$wrapper" \
       CHECK_DESIGN=${level}_view CHECK_SPEF="" CHECK_INPUTS="$inputs" CHECK_OUTPUTS="$outputs" \
-      CHECK_RESULT="$work/${level}_${corner}_view.txt" \
+      CHECK_SDC="$constraints" CHECK_DERATES=global CHECK_RESULT="$work/${level}_${corner}_view.txt" \
       sta -no_init -no_splash -threads "$THREADS" -exit flow/scripts/handoff_check.tcl
     # Arcs from slacks at a 1000 ps clk: setup = 1000 - input setup slack,
     # hold = -input hold slack, clock to output = 1000 - output setup slack.
-    # The view carries one clock-to-output arc, the late one, so the
-    # netlist's early arc is listed against it and not held to the tolerance.
+    # The view carries one clock-to-output arc, the late one, which the
+    # level above derates early as well, so the netlist's early arc is
+    # listed against it and not held to the tolerance.
     rows=$(awk -v level=$level -v corner=$corner -v tolerance="$TOLERANCE" '
       FNR == 1 { file++ }
       $1 == "done" { complete[file] = 1; next }
@@ -314,7 +323,7 @@ done
   printf '%s' "$layers"
   echo "$flat_row"
   echo
-  echo "Liberty against the netlist with the same corner's parasitics, tolerance $TOLERANCE ps"
+  echo "Liberty against the netlist with the same corner's parasitics and the level's derates, tolerance $TOLERANCE ps"
   echo "$arc_table"
   echo
   echo "written constraints read back in plain sta against the netlist and the corner's parasitics, WNS against sign-off's"
