@@ -37,10 +37,7 @@ proc read_db {args} {
 # sign-off's fast-corner reference first (flow/scripts/hold_reference.tcl):
 # with a floor of 0 and without it, the swaps after the ECO stage took
 # in_data[213]'s hold buffers to SL, and sign-off read its hold at FF at
-# -1.1 ps where this stage read +1.9 ps (top-eco-6). Then the top's cells on
-# paths into the partitions with under 14 ps of hold at FF go to their R
-# flavour, since flat timing reads those paths about 9 ps worse than the
-# partition's view does (vt_swap_hold_partitions).
+# -1.1 ps where this stage read +1.9 ps (top-eco-6).
 source flow/scripts/vt_swap.tcl
 source flow/scripts/hold_reference.tcl
 set ::finish_top_spefs 0
@@ -56,7 +53,6 @@ proc read_spef {args} {
     read_sdc $::env(SDC_FILE)
     add_hold_reference_margin 1.0
     vt_swap_setup 10 5
-    vt_swap_hold_partitions 14 10
     vt_swap_slew
   }
 }
