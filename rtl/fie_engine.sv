@@ -158,6 +158,10 @@ module fie_engine
     cluster_reset_n <= domain_reset_n;
   end
 
+  // no transfer into or out of logic in reset
+  in_ready_live: assert property (@(posedge clk) in_ready |-> domain_reset_n);
+  score_valid_live: assert property (@(posedge clk) score_valid |-> domain_reset_n);
+
   // west block
   fie_ingest u_ingest (
     .clk              (clk),

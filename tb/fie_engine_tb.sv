@@ -482,7 +482,7 @@ module fie_engine_tb;
         enable_state = DISABLED;
         disable_due = 0.0;
       end
-      // the reset acts after its two-flop synchronizer, so the outputs may hold for two edges
+      // the ports clear at the third edge with rst_n low, so as sampled they may be high up to that edge
       if (enable_state == DISABLED && in_ready && !(edges_in_reset > 0 && edges_in_reset <= 2))
         fail($sformatf("in_ready high while the engine must be disabled (%0d edges with rst_n low and %0d since, %0d ring resets)", reset_edges, edges_since_reset, ring_falls.size()));
       if (score_valid && expected.size() == 0 && !(edges_in_reset > 0 && edges_in_reset <= 2))
@@ -1218,6 +1218,76 @@ module fie_engine_tb;
     read_status();
   endtask
 
+  // rst_n at sixteen phases of clk, with beats streaming or scores leaving
+  task automatic rst_phases();
+    int batch;
+    real offset;
+    for (int round = 0; round < 16; round++) begin
+      offset = ((round * 7) % 16 + 0.5) / 16.0;
+      if (round % 2 == 0) begin
+        push_batch(BATCH, 0);
+        wait_cycles(20 + below(40));
+      end
+      else begin
+        batch = open_batch >= 0 ? open_batch : batch_total;
+        push_batch(BATCH - bank_fill, 0);
+        wait_first_score(batch);
+        push_batch(BATCH, 0);
+        wait_cycles(5 + below(40));
+      end
+      fork
+        rst_pulse(offset);
+        watch_rst_edges(offset);
+      join
+
+      // back up on the configuration the chain still holds
+      wait_cycles(40);
+      ring_update_pulse();
+      wait_sent();
+    end
+    push_batch(5, 1);
+    wait_idle();
+    read_status();
+  endtask
+
+  // the handshakes as sampled at each edge from an rst_n fall to six edges past its release
+  task automatic watch_rst_edges(real offset);
+    int count;
+    int released;
+    string ready_trace;
+    string beat_trace;
+    string valid_trace;
+    string score_trace;
+    @(negedge rst_n);
+    count = 0;
+    released = 0;
+    ready_trace = "";
+    beat_trace = "";
+    valid_trace = "";
+    score_trace = "";
+    while (released < 6) begin
+      @(posedge clk);
+      if (rst_n) begin
+        released++;
+        if (in_ready || score_valid)
+          fail($sformatf("in_ready %0b, score_valid %0b at edge %0d after the release of rst_n", in_ready, score_valid, released));
+        continue;
+      end
+      count++;
+      if (count <= 6) begin
+        ready_trace = {ready_trace, in_ready ? "1" : "0"};
+        beat_trace = {beat_trace, (in_valid && in_ready) ? "1" : "0"};
+        valid_trace = {valid_trace, score_valid ? "1" : "0"};
+        score_trace = {score_trace, (score_valid && score_ready) ? "1" : "0"};
+      end
+      if (count >= 4 && in_ready)
+        fail($sformatf("in_ready high as sampled at edge %0d with rst_n low", count));
+      if (count >= 4 && score_valid)
+        fail($sformatf("score_valid high as sampled at edge %0d with rst_n low", count));
+    end
+    $display("rst_n fell %0.3f into a clk period; edges 1 to 6 in reset: in_ready %s (taken %s), score_valid %s (taken %s)", offset, ready_trace, beat_trace, valid_trace, score_trace);
+  endtask
+
   // issue held at a leaf-pass boundary by score back-pressure, and a stream that ends after one batch
   task automatic test_r2();
     int first;
@@ -1450,7 +1520,10 @@ module fie_engine_tb;
       "workload": test_workload();
       "reload": test_reload();
       "stalls": test_stalls();
-      "rst_alone": test_rst_alone();
+      "rst_alone": begin
+        test_rst_alone();
+        rst_phases();
+      end
       "ring_rst_alone": test_ring_rst_alone();
       "both_rst": test_both_rst();
       "xfer_rst": test_xfer_rst();
