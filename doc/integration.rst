@@ -585,7 +585,8 @@ levels into ``build/handoff/`` and reads them back (Hand-off views).
    * - LEF
      - the abstract, with every layer that the level uses blocked
    * - Liberty
-     - slow, typical and fast, each partition by its own view at the corner
+     - slow, typical and fast, each partition by its own view at the corner,
+       with the SDC's derates in the setup and hold arcs
    * - netlist
      - the final gate-level netlist, and for the engine one file that
        joins both levels
@@ -593,6 +594,18 @@ levels into ``build/handoff/`` and reads them back (Hand-off views).
      - sign-off's extraction at slow, typical and fast
    * - SDC
      - ``func`` and ``shift``, with every value resolved
+
+``write_timing_model`` sets the SDC's derates aside, and a level above
+derates only the delay arcs of a view, so flow/scripts/views.tcl times each
+input's worst setup and hold check again under the derates (5%, and 10% on
+the typical-only memories) and writes that margin into the arc. Through its
+view under the global derates, a level's inputs then time as its netlist
+does, and ``make handoff`` holds each view to its netlist within 5 ps. A
+view has one clock-to-output arc, the late one, which a level above derates
+to 0.95 for the early arrival. At the partition's outputs that early arrival
+is up to 8.7 ps later than the netlist's at FF and 19.8 ps at SS
+(cluster-reset-1), so hold from a view's outputs reads optimistic by as
+much, and only flat timing checks it.
 
 The kit's extraction rules hold one set of RC values, so the three SPEF
 files of a level carry the same wires. The detailed router does not repeat
