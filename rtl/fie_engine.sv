@@ -159,8 +159,12 @@ module fie_engine
   end
 
   // no transfer into or out of logic in reset
-  in_ready_live: assert property (@(posedge clk) in_ready |-> domain_reset_n);
-  score_valid_live: assert property (@(posedge clk) score_valid |-> domain_reset_n);
+  // Each port register clears from the synchronizer one edge ahead of the
+  // domain, so after the first edge the two can disagree only if a port
+  // passes a transfer into logic in reset. The first edge is skipped, since
+  // a random start state is judged there.
+  in_ready_live: assert property (@(posedge clk) $past(1'b1) && in_ready |-> domain_reset_n);
+  score_valid_live: assert property (@(posedge clk) $past(1'b1) && score_valid |-> domain_reset_n);
 
   // west block
   fie_ingest u_ingest (
