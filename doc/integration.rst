@@ -529,14 +529,14 @@ top five of its own.
    * - [19:16]
      - top
      - ``clk``
-     - 1,195 each
+     - 1,195, 1,195, 1,195, 1,196
    * - [20]
      - top
      - ``ring_clk``
      - 125
 
-The counts are those of the stitch reports of cluster-closure-3 and
-top-closure-4, 9,701 flops in all. The longest chain takes 1,195 shift cycles.
+The counts are those of the stitch reports of cluster-reset-1 and
+top-reset-1, 9,702 flops in all. The longest chain takes 1,196 shift cycles.
 
 In the flow as it stands, each ``scan_out`` is its chain's last output gated
 by ``scan_en``, through one ``AND2x2_ASAP7_75t_L`` beside its pin in the
