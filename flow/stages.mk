@@ -60,7 +60,8 @@ FINISH_INPUT := $(if $(ECO_LEVEL),5_eco,5_route)
 FINISH_BASE := $(if $(ECO_LEVEL),flow/scripts/finish_eco.tcl,flow/scripts/finish.tcl)
 export FINISH_BASE
 FINISH_TCL := $(if $(BLOCKS),flow/scripts/finish_top.tcl,$(FINISH_BASE))
-FINISH_SCRIPTS := $(FINISH_TCL) $(if $(BLOCKS),$(FINISH_BASE) flow/scripts/vt_swap.tcl flow/scripts/hold_reference.tcl) \
+FINISH_SCRIPTS := $(FINISH_TCL) $(if $(BLOCKS),$(FINISH_BASE) flow/scripts/vt_swap.tcl flow/scripts/hold_reference.tcl \
+  flow/scripts/port_skew.tcl) \
   $(if $(ECO_LEVEL),flow/scripts/finish.tcl) flow/scripts/load.tcl flow/scripts/report.tcl $(SDC_FILE)
 
 $(STAMPS_DIR)/finish: $(BUILD_DIR)/$(FINISH_INPUT).odb FORCE

@@ -38,6 +38,7 @@ proc read_db {args} {
 # with a floor of 0 and without it, the swaps after the ECO stage took
 # in_data[213]'s hold buffers to SL, and sign-off read its hold at FF at
 # -1.1 ps where this stage read +1.9 ps (top-eco-6).
+source flow/scripts/port_skew.tcl
 source flow/scripts/vt_swap.tcl
 source flow/scripts/hold_reference.tcl
 set ::finish_top_spefs 0
@@ -52,6 +53,8 @@ proc read_spef {args} {
     # the register that sign-off chooses on extracted wires.
     read_sdc $::env(SDC_FILE)
     add_hold_reference_margin 1.0
+    vt_swap_setup 10 5
+    vt_swap_clock_skew 42 20 0 5
     vt_swap_setup 10 5
     vt_swap_slew
   }

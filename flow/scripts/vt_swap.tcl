@@ -29,6 +29,16 @@ proc ::vt_swap::faster {flavour} {
   return [dict get {R L L SL SL {}} $flavour]
 }
 
+# repair buffers on clock nets carry no clock-tree name
+proc ::vt_swap::drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc ::vt_swap::hold_wns {} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
 }
@@ -62,7 +72,7 @@ proc vt_swap_setup {target_ps hold_floor_ps {rounds 8}} {
           continue
         }
         set inst [$block findInst $name]
-        if {$inst eq "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+        if {$inst eq "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock] || [::vt_swap::drives_clock $inst]} {
           continue
         }
         set parts [::vt_swap::flavour_of [[$inst getMaster] getName]]
@@ -169,4 +179,160 @@ proc vt_swap_slew {{rounds 2}} {
     }
   }
   return [sta::max_slew_violation_count]
+}
+
+# early port registers by threshold voltage on their clock path (top only)
+# The ECO stage moves port registers off the mean to other leaves, and its
+# whole route then moves their arrivals again. On top-reset-1 six
+# u_ingest.entry_data registers ended up to 64.5 ps before the mean at SS
+# (limit 50), each alone or nearly so on a leaf, below a repair buffer of
+# the routing stage (wire16428, SL) that also clocks
+# u_feature_buffer.u_bank1_low 2.2 ps too early for its write enable.
+# vt_swap_clock_skew walks up the clock path of every port register more
+# than `limit_ps` before the mean at some corner, and takes each buffer one
+# flavour slower (SL to L, L to R) while every port register below it stands
+# more than `room_ps` before the mean at every corner, one flavour a round.
+# A round is taken back whole if it leaves setup at SS or hold at FF below
+# the targets that were met before it, or a port register later after the
+# mean than both `limit_ps` and the latest before it. Returns the number of
+# swaps kept.
+proc ::vt_swap::slower {flavour} {
+  return [dict get {SL L L R R {}} $flavour]
+}
+
+proc ::vt_swap::port_offsets {registers} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set offsets {}
+  foreach register $registers {
+    set times [::port_skew::arrival $register/CLK]
+    if {![llength $times]} {
+      continue
+    }
+    set early 0.0
+    set late 0.0
+    dict for {corner time} $times {
+      set off [expr {([dict get $means $corner] - $time) * 1e12}]
+      set early [expr {max($early, $off)}]
+      set late [expr {max($late, -$off)}]
+    }
+    dict set offsets $register [list $early $late]
+  }
+  return $offsets
+}
+
+# the port registers below a clock buffer
+proc ::vt_swap::registers_below {inst registers} {
+  set found {}
+  set nets [list [[$inst findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      if {[regexp {^BUF} [[$sink getMaster] getName]]} {
+        lappend nets [[$sink findITerm Y] getNet]
+      } elseif {[dict exists $registers [$sink getName]]} {
+        lappend found [$sink getName]
+      }
+    }
+  }
+  return $found
+}
+
+proc vt_swap_clock_skew {limit_ps room_ps setup_target_ps hold_floor_ps {rounds 3}} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set registers [::port_skew::port_registers]
+  set kept 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set offsets [::vt_swap::port_offsets $registers]
+    set over {}
+    dict for {register offset} $offsets {
+      if {[lindex $offset 0] > $limit_ps} {
+        lappend over $register
+      }
+    }
+    if {![llength $over]} {
+      break
+    }
+    set setup_before [::vt_swap::setup_wns]
+    set hold_before [::vt_swap::hold_wns]
+    set late_before 0.0
+    dict for {register offset} $offsets {
+      set late_before [expr {max($late_before, [lindex $offset 1])}]
+    }
+    set swaps {}
+    foreach register $over {
+      set net [[[$block findInst $register] findITerm CLK] getNet]
+      while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set inst [$driver getInst]
+        set parts [::vt_swap::flavour_of [[$inst getMaster] getName]]
+        if {![regexp {^BUF} [[$inst getMaster] getName]] || ![llength $parts]} {
+          break
+        }
+        set below [::vt_swap::registers_below $inst $offsets]
+        set roomy 1
+        foreach other $below {
+          if {[lindex [dict get $offsets $other] 0] <= $room_ps} {
+            set roomy 0
+            break
+          }
+        }
+        if {!$roomy} {
+          break
+        }
+        set slower [::vt_swap::slower [lindex $parts 1]]
+        if {$slower ne "" && ![dict exists $swaps [$inst getName]]} {
+          set master [$db findMaster [lindex $parts 0]$slower]
+          if {$master ne "NULL"} {
+            dict set swaps [$inst getName] [list $inst [$inst getMaster] $master]
+          }
+        }
+        set net [[$inst findITerm A] getNet]
+      }
+    }
+    if {![dict size $swaps]} {
+      puts "vt swap clock: round $round, [llength $over] port registers over $limit_ps ps early, no buffer to slow"
+      break
+    }
+    dict for {name entry} $swaps {
+      lassign $entry inst old new
+      $inst swapMaster $new
+    }
+    set setup_after [::vt_swap::setup_wns]
+    set hold_after [::vt_swap::hold_wns]
+    set late 0.0
+    dict for {register offset} [::vt_swap::port_offsets $registers] {
+      set late [expr {max($late, [lindex $offset 1])}]
+    }
+    if {($setup_after < $setup_target_ps && $setup_after < $setup_before)
+        || ($hold_after < $hold_floor_ps && $hold_after < $hold_before) || $late > max($limit_ps, $late_before)} {
+      dict for {name entry} $swaps {
+        lassign $entry inst old new
+        $inst swapMaster $old
+      }
+      puts [format "vt swap clock: round %d, %d buffers taken back (setup %.1f ps at SS, hold %.1f ps at FF, latest port register %.1f ps)" \
+        $round [dict size $swaps] $setup_after $hold_after $late]
+      break
+    }
+    incr kept [dict size $swaps]
+    puts [format "vt swap clock: round %d, %d port registers over %.0f ps early, %d buffers one flavour slower (%s); setup wns %.1f ps at SS, hold wns %.1f ps at FF" \
+      $round [llength $over] $limit_ps [dict size $swaps] [join [dict keys $swaps] " "] $setup_after $hold_after]
+  }
+  set worst 0.0
+  dict for {register offset} [::vt_swap::port_offsets $registers] {
+    set worst [expr {max($worst, [lindex $offset 0], [lindex $offset 1])}]
+  }
+  puts [format "vt swap clock: %d swaps kept, worst port register %.1f ps off the mean" $kept $worst]
+  return $kept
 }
