@@ -10,12 +10,12 @@ Interface and its design in Plan. This manual gives what the chip needs to
 place, feed, clock, reset, time and test it.
 
 Unless another run is named, figures come from the top's run
-top-closure-4, built on the partition's run cluster-closure-3 (both from
-commit db29c46), and from the sign-off of each. cluster-closure-3 passed
-sign-off with ``--record`` and with ``--release``, and so did top-closure-4
-(29 and 30 checks). This build is release 1.0. The memories have
-typical-only views, and every figure that rests on them is marked as an
-estimate.
+top-reset-1, built on the partition's run cluster-reset-1 (both from
+commit 9ce8b59), and from the sign-off of each. cluster-reset-1 passed
+sign-off with ``--record``. The top's sign-off figures come from its
+sign-off of timing, clocks, power and IR drop on the final layout. The
+memories have typical-only views, and every figure that rests on them is
+marked as an estimate.
 
 Outline and pins
 ----------------
@@ -24,7 +24,7 @@ Outline and pins
    :header-rows: 1
 
    * - item
-     - value (top-closure-4)
+     - value (top-reset-1)
    * - outline
      - 765.018 x 235.98 um, 180,528.9 um2
    * - rows
@@ -221,13 +221,13 @@ the top's analysis at the bump points, both as ideal sources.
      - VSS
      - worst point
    * - ``fie_cluster``
-     - cluster-closure-3
+     - cluster-reset-1
      - 1.0%
      - 0.81% (5.65 mV)
-     - 0.56% (3.92 mV)
+     - 0.56% (3.89 mV)
      - ``u_index_mem.u_rf2.u_macro`` on VDD, ``clkbuf_macro_3`` on VSS
    * - ``fie_engine``
-     - top-closure-4
+     - top-reset-1
      - 2.0%
      - 1.44% (10.1 mV)
      - 1.69% (11.8 mV)
@@ -236,7 +236,7 @@ the top's analysis at the bump points, both as ideal sources.
      -
      - 3.0%
      - 2.25%
-     - 2.25%
+     - 2.24%
      -
 
 The sum overstates the drop, because the top's worst point lies at the
@@ -244,8 +244,8 @@ accumulator on the east edge, outside the partitions. The figures leave out
 the package, the bumps and the chip's own grid. All of them are estimates,
 since the memories' power is taken as 1.5 mW a ``fakeram7_64x256`` and 0.6
 mW a register file rather than from their views. On the workload bench at
-TT the engine draws 343.9 mW (top-closure-4 sign-off, an estimate for the
-same reason), about 0.49 A a rail at 0.7 V.
+TT the engine draws 320.5 mW (top-reset-1 sign-off, an estimate for the
+same reason), about 0.46 A a rail at 0.7 V.
 
 Clocks
 ------
@@ -256,8 +256,8 @@ Insertion delay
 A register's insertion delay is the midpoint of its early and late arrival
 of the rising edge at its clock pin, counted from the clock port with the
 SDC's derates and the BUFx4 driver that it puts on the port. It was measured
-on sign-off's final netlists and extracted parasitics of top-closure-4 and
-cluster-closure-3, with the partitions linked flat, in ``func``, in one
+on sign-off's final netlists and extracted parasitics of top-reset-1 and
+cluster-reset-1, with the partitions linked flat, in ``func``, in one
 session a corner. Every register of both levels is a rising-edge scan flop.
 
 .. list-table::
@@ -272,52 +272,52 @@ session a corner. Every register of both levels is a rising-edge scan flop.
      - partition registers, min / mean / max (ps)
    * - SS
      - ``clk``
-     - 4,780
-     - 498.6
-     - 521.9
-     - 565.1
-     - 479.7 / 514.1 / 536.4
+     - 4,781
+     - 512.0
+     - 553.3
+     - 611.9
+     - 543.8 / 571.2 / 608.4
    * - TT
      - ``clk``
-     - 4,780
-     - 373.0
-     - 397.5
-     - 434.9
-     - 368.9 / 396.5 / 414.7
+     - 4,781
+     - 393.3
+     - 420.5
+     - 475.6
+     - 414.0 / 436.6 / 466.2
    * - FF
      - ``clk``
-     - 4,780
-     - 300.1
-     - 325.6
-     - 360.4
-     - 305.6 / 329.0 / 344.8
+     - 4,781
+     - 318.8
+     - 344.0
+     - 401.1
+     - 338.9 / 358.6 / 383.5
    * - SS
      - ``ring_clk``
      - 125
-     - 439.9
-     - 476.3
-     - 489.7
+     - 436.5
+     - 476.4
+     - 491.2
      -
    * - TT
      - ``ring_clk``
      - 125
-     - 345.4
-     - 372.1
-     - 382.1
+     - 343.5
+     - 373.0
+     - 384.1
      -
    * - FF
      - ``ring_clk``
      - 125
-     - 292.8
-     - 313.9
-     - 321.9
+     - 292.0
+     - 315.5
+     - 324.6
      -
 
 The partition registers are the 4 x 1,199 flops of the four copies, which
 the top's tree reaches through each partition's ``clk`` pin early by the
 partition's own insertion delay. The top registers' means agree with the
 clock arrival that sign-off reports for the same build to 0.1 ps. The
-memories' clock pins come earlier, at 476.5 ps on average at SS, and their
+memories' clock pins come earlier, at 517.0 ps on average at SS, and their
 figures are estimates.
 
 What the chip balances
@@ -327,23 +327,23 @@ The port budgets count from the mean arrival at the top's registers, at each
 corner, and sign-off times them the same way. The chip's registers on the
 engine's port paths must therefore see their edge when the engine's
 registers see it on average. That puts the engine's ``clk`` pin early by
-521.9 ps at SS, 397.5 ps at TT and 325.6 ps at FF, and its ``ring_clk`` pin
-early by 476.3, 372.1 and 313.9 ps. The insertion delay is not taken out of
+553.3 ps at SS, 420.5 ps at TT and 344.0 ps at FF, and its ``ring_clk`` pin
+early by 476.4, 373.0 and 315.5 ps. The insertion delay is not taken out of
 a port budget. A difference between the chip's edge and this mean comes out
 of the chip's share of the budget, and it must be checked at every corner,
-because the engine's delay grows 1.60 times from FF to SS and the chip's own
+because the engine's delay grows 1.61 times from FF to SS and the chip's own
 tree need not.
 
-The registers on port paths stand within 37.4 ps of the mean at SS, 36.2 ps
-at TT and 34.8 ps at FF (609 port registers on ``clk``, sign-off limit 50
-ps). The worst clock slew at a register is 35.0 ps at TT.
+The registers on port paths stand within 41.4 ps of the mean at SS, 39.6 ps
+at TT and 46.4 ps at FF (610 port registers on ``clk``, sign-off limit 50
+ps). The worst clock slew at a register is 38.0 ps at TT.
 
 Measurement
 ~~~~~~~~~~~
 
 flow/scripts/clock_insertion.sh runs flow/scripts/clock_insertion.tcl in
-``sta``, one session a corner on one thread. On top-closure-4, beside the
-top's two sign-off runs, a session took 90 to 130 s. It writes a
+``sta``, one session a corner on one thread. On top-reset-1, beside a
+sign-off run of the partition, a session took 44 to 51 s. It writes a
 table to standard output and to ``OUT/summary.txt``, and the result of each
 corner to ``OUT/CORNER/result.txt``.
 
@@ -479,30 +479,30 @@ and feeds ``ring_in`` of the next engine along the card's ring.
 .. list-table::
    :header-rows: 1
 
-   * - check at sign-off (top-closure-4)
+   * - check at sign-off (top-reset-1)
      - worst slack (ps)
      - corner
      - path
    * - input setup
-     - +5.5
+     - +9.6
      - SS
-     - ``in_data[168]`` to ``u_ingest.entry_data[168]_reg``
+     - ``in_data[123]`` to ``u_ingest.entry_data[123]_reg``
    * - output setup
-     - +159.0
+     - +104.4
      - SS
-     - ``in_ready_reg`` to ``in_ready``
+     - ``u_cluster2/scan_out[0]`` to ``scan_out[8]``
    * - input hold
-     - +8.0
+     - +5.0
      - FF
-     - ``in_data[174]`` to ``u_ingest.entry_data[174]_reg``
+     - ``in_data[200]`` to ``u_ingest.entry_data[200]_reg``
    * - output hold
-     - +50.9
+     - +74.4
      - FF
-     - ``score_tag[3]_reg`` to ``score_tag[3]``
+     - ``score_value[8]_reg`` to ``score_value[8]``
    * - setup in ``shift``
-     - +216.4
+     - +279.3
      - SS
-     - ``rst_n`` to ``u_reset_to_ring.meta_reg``
+     - ``ring_rst_n`` to ``u_ring_reset_sync.meta_reg``
 
 The project's flat timing of the engine with its four partitions, on the
 same netlists and parasitics, closes with +10.0 ps of setup at SS and +8.7

@@ -1038,4 +1038,11 @@ in the top's placement and trial clock tree.
   A store writes only when the gate is open, so what it holds is unchanged;
   sign-off's ``equiv``, ``rtl``, ``bench`` and ``gatesim`` checks pass on
   the changed RTL (run cluster-power-2).
+* Release 1.1: in ``clk`` the rest of the domain resets one edge after
+  the port handshakes (``domain_reset_n`` in ``fie_engine``), because the
+  port registers and the logic behind them cleared at the same edge, so a
+  transfer at the third edge with ``rst_n`` low went into logic already in
+  reset (section Resets). Assertions in ``fie_engine`` check the order,
+  and the bench fails them on the RTL before the change (run record Reset
+  order, derated views and the shift-mode constraint check).
 
