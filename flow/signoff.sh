@@ -72,10 +72,12 @@ step "four-state reset" env OUT=build/checks/fourstate checks/gatesim/run.sh fou
 
 # each level's sign-off power split into classes (checks/power/classes.py),
 # and the split refusing three bad copies of the partition's report
+# Without pipefail the step took tee's status, and passed a split that had
+# stopped on a buffer name that no rule knew (top-reset-1).
 mkdir -p build/checks/power
-step "power classes fie_cluster" bash -c "python3 checks/power/classes.py build/signoff/fie_cluster \
+step "power classes fie_cluster" bash -o pipefail -c "python3 checks/power/classes.py build/signoff/fie_cluster \
   signoff/fie_cluster.toml | tee build/checks/power/fie_cluster.txt"
-step "power classes fie_engine" bash -c "python3 checks/power/classes.py build/signoff/fie_engine \
+step "power classes fie_engine" bash -o pipefail -c "python3 checks/power/classes.py build/signoff/fie_engine \
   signoff/fie_engine.toml --blocks build/signoff | tee build/checks/power/fie_engine.txt"
 step "power classes self-test" checks/power/selftest.sh build/signoff/fie_cluster signoff/fie_cluster.toml \
   build/checks/power/selftest

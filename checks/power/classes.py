@@ -46,7 +46,7 @@ RULES = [
     ("hold buffers", re.compile(r"^hold")),
     ("port buffers", re.compile(r"^(input|output)\d")),
     ("repeaters", re.compile(r"^wire\d")),
-    ("repair buffers", re.compile(r"^(place|rebuffer|split|clone|load|load_slew|gain|route|eco|finish)\d")),
+    ("repair buffers", re.compile(r"^((place|rebuffer|split|clone|load|load_slew|gain|route|eco|finish)\d|split$)")),
 ]
 
 CLASSES = ["memories", "macro_mw", "partitions", "sequential", "clock", "port buffers",
