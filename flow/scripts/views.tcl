@@ -75,9 +75,9 @@ proc check_margins {port} {
         if {![$end is_check]} {
           continue
         }
-        # the launch edge aligned to the capture clock (9 us for ring_clk)
-        # is not part of the arc
-        set data [sta::time_sta_ui [expr {[$end data_arrival_time] - [$end source_clk_offset]}]]
+        # the path's own arrival, without the launch edge's alignment to the
+        # capture clock (9 ns for ring_clk), which data_arrival_time adds
+        set data [sta::time_sta_ui [[$end path] arrival]]
         set clock [sta::time_sta_ui [$end target_clk_delay]]
         set check [sta::time_sta_ui [$end margin]]
         set margin [expr {$kind eq "setup" ? $data - $clock + $check : $clock - $data + $check}]
