@@ -72,7 +72,7 @@ proc check_margins {port} {
     foreach {kind delay} {setup max hold min} {
       set ends [find_timing_paths $from $port -path_delay $delay -group_path_count 20 -endpoint_path_count 1]
       foreach end $ends {
-        if {![$end is_check]} {
+        if {![$end is_check] && ![$end is_path_delay]} {
           continue
         }
         # the path's own arrival, without the launch edge's alignment to the
