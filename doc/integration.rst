@@ -11,11 +11,10 @@ place, feed, clock, reset, time and test it.
 
 Unless another run is named, figures come from the top's run
 top-reset-1, built on the partition's run cluster-reset-1 (both from
-commit 9ce8b59), and from the sign-off of each. cluster-reset-1 passed
-sign-off with ``--record``. The top's sign-off figures come from its
-sign-off of timing, clocks, power and IR drop on the final layout. The
-memories have typical-only views, and every figure that rests on them is
-marked as an estimate.
+commit 9ce8b59), and from the sign-off of each. cluster-reset-1 and
+top-reset-1 passed sign-off with ``--record`` (28 and 29 checks). This
+build is release 1.1. The memories have typical-only views, and every
+figure that rests on them is marked as an estimate.
 
 Outline and pins
 ----------------
@@ -132,7 +131,7 @@ out by the fixed direction of every layer. A mirrored copy keeps the
 directions, but it moves the pins and straps against the chip's tracks and
 bump map, and no mirrored copy has been analysed.
 
-The abstract that ``make handoff`` wrote for top-closure-4 blocks M1 to M9
+The abstract that ``make handoff`` wrote for top-reset-1 blocks M1 to M9
 over the full width from the south edge to 1.06 um below the north edge. The chip therefore routes nothing across the engine and
 meets it only at its pins and its M9 straps. The engine's rows and cells
 stop 1.08 um inside the outline, while its pins sit on the outline itself.
@@ -604,17 +603,16 @@ does, and ``make handoff`` holds each view to its netlist within 5 ps. A
 view has one clock-to-output arc, the late one, which a level above derates
 to 0.95 for the early arrival. At the partition's outputs that early arrival
 is up to 8.7 ps later than the netlist's at FF and 19.8 ps at SS
-(cluster-reset-1), so hold from a view's outputs reads optimistic by as
-much, and only flat timing checks it.
+(cluster-reset-1), and at the engine's outputs up to 14.6 ps at FF and
+24.0 ps at SS (top-reset-1, at ``score_valid``). Hold from a view's outputs
+therefore reads optimistic by as much, and the chip must check it flat or
+keep that much margin.
 
 The kit's extraction rules hold one set of RC values, so the three SPEF
 files of a level carry the same wires. The detailed router does not repeat
 its result on the same thread count, so a rebuild passes sign-off with
 slightly different figures (top-rebuild-1 gave +8.2 ps of setup and +2.5
 ps of hold). The clock insertion delays above were measured for this manual
-with flow/scripts/clock_insertion.sh. ``make handoff`` ran on
-top-closure-4 and wrote every view, and the abstract under Outline and pins
-is its LEF. Its read-back check stopped before its verdict because the
-top's sign-off report did not yet exist at that time (Hand-off views,
-section Results on the signed-off build), so no other figure here comes
-from its views.
+with flow/scripts/clock_insertion.sh. ``make handoff`` ran on top-reset-1
+and cluster-reset-1 after ``make signoff`` and passed, and the abstract
+under Outline and pins matches its LEF.

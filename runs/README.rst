@@ -494,3 +494,23 @@ rest on the SRAMs' typical-only timing views are estimates.
      - not recorded
      - 0 router markers
      - 180,529 die
+   * - cluster-reset-1
+     - a clean clone of 30b52d0 (stage inputs those of 9ce8b59), 12 threads
+     - ``fie_cluster``
+     - GDS; SIGNOFF PASS with ``--record`` (28 checks) on the RTL and bench of 0eb1a2c and again in ``make signoff`` of 9ce8b59: every figure equal to cluster-power-2's (runs/signoff-fie_cluster-reset1.txt, runs/reset-repair.rst)
+     - +52.1
+     - 0
+     - +19.8 (FF)
+     - 0
+     - 0 (router); drc pass
+     - 28,568 die
+   * - top-reset-1
+     - the same clone, 14 threads; final stage from 9ce8b59
+     - ``fie_engine``
+     - GDS; SIGNOFF PASS with ``--record`` (29 checks), power 320.47 mW, port skew 46.4 ps (runs/signoff-fie_engine-reset1.txt); the first final stage left -2.2 ps and 64.5 ps of port skew (runs/reset-repair.rst)
+     - +0.4 (placement); -45.8 (tree stage); -1.8 after repair on global routes; -47.6 (routed, extracted); 0.0 (ECO repair), -36.1 (ECO route); -2.2, then +9.65 (final stage, sign-off)
+     - -382.3 (tree stage); -820.2 (routed); 0
+     - +8.1 (tree stage); -10.8 (FF, global routes); -23.2 (FF, routed); +10.0 (ECO repair), +0.8 (ECO route); +0.75 (sign-off)
+     - not recorded
+     - 0 router markers; drc pass
+     - 180,529 die

@@ -66,6 +66,11 @@ level's SDC is read without ``set_driving_cell``, since
 input, the clock's included (about 25 ps). The top is timed with its routed
 wires, each partition by its own view at the same corner. Arcs through the
 SRAM macros rest on their typical-only views and are estimates.
+``write_timing_model`` sets the SDC's derates aside, so flow/scripts/views.tcl
+then times each input's worst check again, without the derates, where it
+must equal the written arc within 0.01 ps, and with them, and writes the
+derated margin into the setup or hold arc. Delay arcs stay as written,
+since the level above derates those itself.
 
 A view holds a setup and a hold value from each input and one
 clock-to-output arc for each output. Three properties of
@@ -164,8 +169,10 @@ The tables also go to ``build/handoff/check.txt``.
 
 Both sides of the Liberty check are timed as ``write_timing_model`` times:
 ``clk`` at 1,000 ps and ``ring_clk`` at 10 ns, propagated, without
-uncertainty or derate, ``scan_en`` at 0, and the compared ports at an input
-or output delay of 0 against ``clk`` with 5 fF on the outputs. An arc is
+uncertainty, ``scan_en`` at 0, and the compared ports at an input or output
+delay of 0 against ``clk`` with 5 fF on the outputs. The netlist takes every
+``set_timing_derate`` line of its level's SDC, and the view only the global
+``-cell_delay`` and ``-net_delay`` lines, as a level above would. An arc is
 read from the port's slack. The ports compared are the ``bcast_`` inputs
 and ``leaf_`` outputs of ``fie_cluster`` and the ``in_`` and ``score_``
 ports of ``fie_engine``. Ring, scan and reset ports are left out, since
@@ -281,6 +288,34 @@ netlist with the same corner's parasitics (tolerance 5.0 ps), the largest
 differences being the top's ``score_`` output wires above. The written
 constraints, read back in plain ``sta`` without the project's scripts,
 give sign-off's WNS at every mode and corner to 0.001 ps.
+
+Results on the build of release 1.1
+-----------------------------------
+
+``make handoff`` ran in the clone of top-reset-1 and cluster-reset-1 after
+``make signoff`` and passed (runs/handoff-check-reset1.txt). Its first three
+runs stopped in the top's slow view, each on a re-timed arc that did not
+equal the written one (a launch edge 9 ns before a ``ring_clk`` capture,
+a PathEnd method that this OpenSTA lacks, the reset inputs' path-delay
+ends); commits 11fd638, 90e23ec and 6514809 mended flow/scripts/views.tcl,
+which then derated 1,216 check arcs of 303 inputs of the top.
+
+.. code-block:: text
+
+   fie_cluster  fast     hold              538    +0.000      bcast_feat[451]      74.37     74.37     PASS
+   fie_cluster  fast     early clk to out  20     +8.711      leaf_sum[15]         219.53    210.82    listed
+   fie_engine   slow     clock to output   50     -3.471      score_value[31]      733.17    736.64    PASS
+   fie_engine   slow     early clk to out  50     +23.962     score_valid          673.76    649.80    listed
+   fie_engine   func   fast     135.1924    0.7556      135.1924 0.7556    135.1920 0.7560    0         same        PASS
+   handoff check: PASS
+
+Every setup and hold arc of both levels equals the netlist under the
+derates to 0.001 ps. The check's arc section, run on the routed partition
+with views of the script before the derated arcs, failed by 10.79 ps of
+hold at fast and 19.61 ps at slow. The early clock-to-output of a view is
+later than the netlist's by up to 8.7 ps at fast and 19.8 ps at slow at the
+partition's outputs, and by up to 14.6 and 24.0 ps at the top's, so a hold
+check from these outputs at the level above reads that much optimistic.
 
 Faults
 ~~~~~~

@@ -2,42 +2,43 @@
 
 Bogan-FIE is the gradient-boosted forest inference engine of a tabular-inference card. One engine holds a model of up to 256 trees of depth 6 over 64 features of 8-bit bins, and scores batches of 64 samples at 32 node evaluations per cycle, a full batch every 3,584 cycles. It is written in SystemVerilog and implemented in ASAP7 at 1.0 GHz as two levels: the top `fie_engine` and the tree-cluster partition `fie_cluster`, which is hardened once and placed four times. The chip places `fie_engine` sixteen times.
 
-<img src="runs/fie_engine_closure4.png" alt="routed fie_engine" width="480">
+<img src="runs/fie_engine_reset1.png" alt="routed fie_engine" width="480">
 
-*The routed `fie_engine` of run top-closure-4 (765 x 236 um): the four `fie_cluster` copies as abstracts in a row, the ingest and feature buffers in the west column, the bus band along the south edge, the score output at the east edge.*
+*The routed `fie_engine` of run top-reset-1 (765 x 236 um): the four `fie_cluster` copies as abstracts in a row, the ingest and feature buffers in the west column, the bus band along the south edge, the score output at the east edge.*
 
-**Status: release 1.1 in progress; release 1.0 is signed off (runs/release-1.0.rst).** Release 1.1 recovers power in the standard cells against the goals of 70.0 mW for `fie_cluster` and 333.0 mW for `fie_engine` (runs/power-recovery.rst). RTL is frozen (Plan, section RTL freeze) but for one change of release 1.1, which holds the node stores' write data still outside load cycles.
+**Status: release 1.1, built from commit 9ce8b59 by one `make signoff` on a clean clone (runs/release-1.1.rst); release 1.0 stays signed off (runs/release-1.0.rst).** Release 1.1 holds four changes against release 1.0: power recovery in the partition's standard cells (runs/power-recovery.rst), a reset order in `clk` that passes no transfer into logic in reset, timing views whose setup and hold arcs carry the SDC's derates, and a constraint check that reads the shift-mode SDC in shift mode (runs/reset-repair.rst). RTL is frozen (Plan, section RTL freeze) but for the two RTL changes of release 1.1.
 
-- `fie_cluster` of release 1.1 (run cluster-power-2, commit db4bc96): SIGNOFF PASS with `--record`, 28 checks, goals met: power 66.864 mW against 70.0 (72.57 mW in release 1.0), setup +52.1 ps (SS), hold +19.8 ps (FF) (runs/signoff-fie_cluster-power2.txt).
-- `fie_engine` has not yet been built and signed off on this partition: its sign-off, the project's own checks, `make handoff` and the `--release` runs of release 1.1 are still to be made, from one clean `make signoff` of the final commit. Until then the engine's figures below are release 1.0's, and its power goal is met only by projection (about 321 mW: four copies 5.71 mW lower each, the top's own cells as in release 1.0).
+- `fie_cluster` (run cluster-reset-1): SIGNOFF PASS with `--record`, 28 checks, goals met: power 66.864 mW against 70.0, setup +52.1 ps (SS), hold +19.8 ps (FF) (runs/signoff-fie_cluster-reset1.txt).
+- `fie_engine` (run top-reset-1): SIGNOFF PASS with `--record`, 29 checks, goals met: power 320.47 mW against 333.0 (343.95 mW in release 1.0), setup +9.65 ps (SS), hold +0.75 ps (FF), port skew 46.4 ps (runs/signoff-fie_engine-reset1.txt).
+- Own checks, hand-off and release runs: `make signoff` ended with 0 failures (`build/signoff/results.txt`): flat timing, SLVT share, outline and clocks, latency in all four placements, scan shift through all 21 chains, four-state reset, and the power split of both levels with its self-test. Its power-split step of the top passed on the status of `tee` although the split had stopped on an unknown buffer name; with the step and the rule mended (aea2704) the split of the same report passed (runs/release-1.1.rst). `make handoff` then passed, every setup and hold arc of both levels' views equal to its netlist under the derates, and `make release` ran `--release` on both levels (runs/release-1.1.rst).
 - `signoff/pending` is empty.
 
-Still open: a trial of the top on the partition of release 1.1 (top-power-trial-1, runs/power-recovery.rst) read -120.3 ps of setup at SS after the routing stage's repair on global routes, in the west column's write path into the feature buffer, within the range of earlier tops there (-174.7 to -64.6 ps); routed and extracted it read -22.5 ps (release 1.0's top: -18.3 ps, which its ECO and final stages closed); its own ECO and final stages were not seen to the end. Two builds of release 1.0 (top-closure-4 and top-rebuild-2, runs/release-1.0.rst) differ at the top by 4.0 ps of setup, 1.5 ps of hold and 3.2 ps of port skew, below the margins of either; the `in_` paths into the ingest's entry registers hold the worst setup (+5.5 ps) and the worst hold (+6.5 ps in top-rebuild-2), short of the 10 ps that the final stage and the ECO stage aim at; the mutants that survive stay as argued in the run records.
+Still open: the top holds its hold margins thinly: +0.75 ps at FF on scan shift paths into `return_sum` and `score_tag` registers, and +5.0 ps on the `in_` paths (below the 10 ps that the ECO stage aims at, runs/release-1.1.rst, section Hold at the `in_` ports); flat timing reads +0.6 ps of setup at SS on `in_data[123]`, where sign-off reads +9.6 ps, a difference not yet looked into. A view's one clock-to-output arc makes hold from its outputs read optimistic at the level above (Hand-off views). The ports cannot show the reset order, so only the RTL's assertions check it. No second build of release 1.1 was made, so its run-to-run spread is not measured (release 1.0's two builds differed by 4.0 ps of setup and 1.5 ps of hold). The mutants that survive stay as argued in the run records.
 
 ## Targets and results
 
-Release 1.0 is commit db29c46's build (cluster-closure-3 and top-closure-4); release 1.1's partition is cluster-power-2 (commit db4bc96, whose flow inputs differ from the head's in comments only). Release 1.1's engine has not been built yet.
+Release 1.0 is commit db29c46's build (cluster-closure-3 and top-closure-4). Release 1.1 is the build of commit 9ce8b59 (cluster-reset-1 and top-reset-1), whose partition repeats every sign-off figure of cluster-power-2.
 
 | target | specification | release 1.0 | run | release 1.1 | run |
 |---|---|---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | `fie_cluster`: setup +234.0 ps (SS), hold +13.6 ps (FF); `fie_engine`: setup +5.5 ps (SS), hold +8.0 ps (FF) | cluster-closure-3 and top-closure-4 sign-off | `fie_cluster`: setup +52.1 ps (SS), hold +19.8 ps (FF); `fie_engine`: not yet run | cluster-power-2 sign-off |
-| power at TT, locked workload (estimates: the memories' power is typical only) | goals of release 1.1: `fie_cluster` at most 70.0 mW, `fie_engine` at most 333.0 mW | `fie_cluster` 72.57 mW; `fie_engine` 343.95 mW | cluster-closure-3 and top-closure-4 sign-off | `fie_cluster` 66.864 mW (standard cells 7.82 mW, from 13.52); `fie_engine` not yet run (about 321 mW projected) | cluster-power-2 sign-off |
-| throughput | full batch every 3,584 cycles | 3,584 cycles (`bench_batch_cycles`, RTL) | top-closure-4 sign-off bench | 3,584 cycles | cluster-power-2 sign-off bench |
-| cluster size | about 21,000 cells, 12 macros | 13,722 cells synthesized, 18,944 placed, 12 macros | cluster-closure-3 | 12,847 cells synthesized, 18,030 placed, 12 macros | cluster-power-2 |
-| top size | about 17,000 cells, 5 macros | 15,274 cells synthesized, 28,566 placed, 5 macros | top-closure-4 | not yet run | |
-| partition outline | 1.3:1, 54% starting utilization | 148.6 x 192.2 um (1.29:1, 28,568 um2 against the goal of 28,600), 54.1% as sized, 56.5% routed | cluster-closure-3 | unchanged, 56.2% routed | cluster-power-2 |
-| top outline | strip about 3:1, channels at most 12 um | 765 x 236 um (3.24:1, 180,529 um2 against the goal of 180,600), 11.95 um channels | own check and sign-off goals, top-closure-4 | unchanged (same floorplan) | |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.81% (VDD), 0.56% (VSS); top 1.44% (VDD), 1.69% (VSS) (estimates) | cluster-closure-3 and top-closure-4 sign-off | partition 0.807% (VDD), 0.556% (VSS) (estimates); top not yet run | cluster-power-2 sign-off |
-| scan | every chain shifts, `scan_out` known after reset | 21 chains shift through the flat routed netlist; every `scan_out` 0 after reset | own checks, top-closure-4 | not yet run | |
-| SLVT share | at most 32% of cells | 4.17% in the routed top (1,192 cells), 0.00% in the routed partition, 1.14% over the chip | own check, top-closure-4 | partition 0.2% of cells (its final stage report); the own check and the top not yet run | cluster-power-2 |
-| broadcast and leaf-return latency | at most 4 cycles, equal in all four placements | 4 and 4 edges in all four placements, flat routed netlist simulation | own check, top-closure-4 | not yet run | |
-| flat timing with parasitics | closed across both levels | closed: setup +10.0 ps (func, SS), hold +8.7 ps (FF), both modes pass | own check, top-closure-4 | not yet run | |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | `fie_cluster`: setup +234.0 ps (SS), hold +13.6 ps (FF); `fie_engine`: setup +5.5 ps (SS), hold +8.0 ps (FF) | cluster-closure-3 and top-closure-4 sign-off | `fie_cluster`: setup +52.1 ps (SS), hold +19.8 ps (FF); `fie_engine`: setup +9.65 ps (SS), hold +0.75 ps (FF) | cluster-reset-1 and top-reset-1 sign-off |
+| power at TT, locked workload (estimates: the memories' power is typical only) | goals of release 1.1: `fie_cluster` at most 70.0 mW, `fie_engine` at most 333.0 mW | `fie_cluster` 72.57 mW; `fie_engine` 343.95 mW | cluster-closure-3 and top-closure-4 sign-off | `fie_cluster` 66.864 mW (standard cells 7.82 mW, from 13.52); `fie_engine` 320.47 mW (the four partitions included) | cluster-reset-1 and top-reset-1 sign-off |
+| throughput | full batch every 3,584 cycles | 3,584 cycles (`bench_batch_cycles`, RTL) | top-closure-4 sign-off bench | 3,584 cycles | top-reset-1 sign-off bench |
+| cluster size | about 21,000 cells, 12 macros | 13,722 cells synthesized, 18,944 placed, 12 macros | cluster-closure-3 | 12,847 cells synthesized, 18,030 placed, 12 macros | cluster-reset-1 |
+| top size | about 17,000 cells, 5 macros | 15,274 cells synthesized, 28,566 placed, 5 macros | top-closure-4 | 15,262 cells synthesized, 28,952 placed, 5 macros | top-reset-1 |
+| partition outline | 1.3:1, 54% starting utilization | 148.6 x 192.2 um (1.29:1, 28,568 um2 against the goal of 28,600), 54.1% as sized, 56.5% routed | cluster-closure-3 | unchanged, 56.2% routed | cluster-reset-1 |
+| top outline | strip about 3:1, channels at most 12 um | 765 x 236 um (3.24:1, 180,529 um2 against the goal of 180,600), 11.95 um channels | own check and sign-off goals, top-closure-4 | 765 x 236 um (3.24:1, 180,529 um2 against the goal of 180,600), 11.95 um channels | own check and sign-off goals, top-reset-1 |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.81% (VDD), 0.56% (VSS); top 1.44% (VDD), 1.69% (VSS) (estimates) | cluster-closure-3 and top-closure-4 sign-off | partition 0.807% (VDD), 0.556% (VSS); top 1.44% (VDD), 1.69% (VSS) (estimates) | cluster-reset-1 and top-reset-1 sign-off |
+| scan | every chain shifts, `scan_out` known after reset | 21 chains shift through the flat routed netlist; every `scan_out` 0 after reset | own checks, top-closure-4 | 21 chains shift through the flat routed netlist; every `scan_out` 0 after reset | own checks, top-reset-1 |
+| SLVT share | at most 32% of cells | 4.17% in the routed top (1,192 cells), 0.00% in the routed partition, 1.14% over the chip | own check, top-closure-4 | 2.25% in the routed top (651 cells), 0.24% in the routed partition, 0.82% over the chip | own check, top-reset-1 |
+| broadcast and leaf-return latency | at most 4 cycles, equal in all four placements | 4 and 4 edges in all four placements, flat routed netlist simulation | own check, top-closure-4 | 4 and 4 edges in all four placements, flat routed netlist simulation | own check, top-reset-1 |
+| flat timing with parasitics | closed across both levels | closed: setup +10.0 ps (func, SS), hold +8.7 ps (FF), both modes pass | own check, top-closure-4 | closed: setup +0.6 ps (func, SS, `in_data[123]`), hold +0.76 ps (FF), both modes pass | own check, top-reset-1 |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 ## Hand-off views
 
-`make handoff` writes the views of both levels into `build/handoff/fie_cluster/` and `build/handoff/fie_engine/` from a complete build and reads each back (runs/handoff-views.rst): GDS, LEF abstract, Liberty at the slow, fast and typical corners, the final netlist, SPEF per corner, an SDC per mode and corner with every value resolved, and the limits file; for the engine also its netlist with the partition module, instantiated four times. It ran on the signed-off build of db29c46 (cluster-closure-3 and top-closure-4) and passed, every view read back (runs/handoff-views.rst). The chip-level facts (outline, pins, supply straps and bumps, clock insertion, resets, port budgets, scan) are in Integration, and the top-level buses in Bus plan.
+`make handoff` writes the views of both levels into `build/handoff/fie_cluster/` and `build/handoff/fie_engine/` from a complete build and reads each back (runs/handoff-views.rst): GDS, LEF abstract, Liberty at the slow, fast and typical corners with the SDC's derates in their setup and hold arcs, the final netlist, SPEF per corner, an SDC per mode and corner with every value resolved, and the limits file; for the engine also its netlist with the partition module, instantiated four times. It ran on the build of release 1.1 (top-reset-1 and cluster-reset-1) and passed, every view read back (runs/handoff-views.rst, runs/handoff-check-reset1.txt). Each view carries one clock-to-output arc, the late one, which a level above derates to 0.95 for the early arrival, so hold from a view's outputs reads optimistic (by up to 8.7 ps at FF at the partition's outputs and 14.6 ps at the engine's, release 1.1) and only flat timing checks it (Integration, section Views and rebuild). The chip-level facts (outline, pins, supply straps and bumps, clock insertion, resets, port budgets, scan) are in Integration, and the top-level buses in Bus plan.
 
 ## Layout of the repository
 
@@ -84,4 +85,4 @@ Release 1.0 stays buildable: it is commit 431f6bf (tag `release-1.0`, runs/relea
 
 ## Flow
 
-The partition repairs timing in its final stage on its own extracted wires. The top (`FINISH_REPAIR = 0`) repairs on global routes only. Its clock-tree stage moves port registers (every register on a path from a data input or to a data output) that sit more than 40 ps off the registers' mean clock arrival to a clock leaf whose buffer stands nearer (flow/scripts/port_skew.tcl). Its routing stage brings back single buffers and buffer chains left far outside the box of their pins (flow/scripts/detours.tcl), and repairs hold at the `in_` ports with 11 ps more than the constraints ask. The ECO stage (flow/scripts/eco.tcl) then works on the routing stage's extracted wires at SS, TT and FF: clock sinks over 54 ps of slew at TT, and port registers more than 42 ps off the mean, move to a nearby leaf of the same root; slew and capacitance (with 25% to spare) and setup are repaired, then hold, with 10 ps to spare, counted from the fast-corner reference register that sign-off picks (flow/scripts/hold_reference.tcl); only new and resized cells are legalized, and the whole top is routed again on its global routes. `make gds ECO=0` leaves the stage out. The top's final stage swaps cells of paths that still miss setup on the extracted wires to their next faster flavour, one flavour a round (R to L, L to SL), and drivers of pins still over the slew limit to a faster flavour, which changes neither placement nor routing (flow/scripts/vt_swap.tcl). Port budgets count from the register nearest the top registers' mean clock arrival, as sign-off's do. Each `scan_out` is its chain's last output gated by `scan_en`, so it is 0 after reset in function mode. The timing views of both levels carry the SDC's derates in their setup and hold arcs, which OpenSTA's `write_timing_model` leaves out (flow/scripts/views.tcl); `make ci` holds a small block's view to its flat timing within 0.5 ps (flow/views_selftest.sh).
+The partition repairs timing in its final stage on its own extracted wires. The top (`FINISH_REPAIR = 0`) repairs on global routes only. Its clock-tree stage moves port registers (every register on a path from a data input or to a data output) that sit more than 40 ps off the registers' mean clock arrival to a clock leaf whose buffer stands nearer (flow/scripts/port_skew.tcl). Its routing stage brings back single buffers and buffer chains left far outside the box of their pins (flow/scripts/detours.tcl), and repairs hold at the `in_` ports with 11 ps more than the constraints ask. The ECO stage (flow/scripts/eco.tcl) then works on the routing stage's extracted wires at SS, TT and FF: clock sinks over 54 ps of slew at TT, and port registers more than 42 ps off the mean, move to a nearby leaf of the same root; slew and capacitance (with 25% to spare) and setup are repaired, then hold, with 10 ps to spare, counted from the fast-corner reference register that sign-off picks (flow/scripts/hold_reference.tcl); only new and resized cells are legalized, and the whole top is routed again on its global routes. `make gds ECO=0` leaves the stage out. The top's final stage swaps cells of paths that still miss setup on the extracted wires to their next faster flavour, one flavour a round (R to L, L to SL), clock buffers above port registers more than 42 ps before the registers' mean arrival one flavour slower, and drivers of pins still over the slew limit to a faster flavour, which changes neither placement nor routing (flow/scripts/vt_swap.tcl). Port budgets count from the register nearest the top registers' mean clock arrival, as sign-off's do. Each `scan_out` is its chain's last output gated by `scan_en`, so it is 0 after reset in function mode. The timing views of both levels carry the SDC's derates in their setup and hold arcs, which OpenSTA's `write_timing_model` leaves out (flow/scripts/views.tcl); `make ci` holds a small block's view to its flat timing within 0.5 ps (flow/views_selftest.sh).
