@@ -30,15 +30,18 @@ Verdicts
    * - ``fie_cluster``
      - cluster-reset-1
      - SIGNOFF PASS, 28 checks (runs/signoff-fie_cluster-reset1.txt)
-     - running when this record was written
+     - SIGNOFF PASS, 29 checks, record 15 of 15
+       (runs/signoff-release-fie_cluster-reset1.txt)
    * - ``fie_engine``
      - top-reset-1
      - SIGNOFF PASS, 29 checks (runs/signoff-fie_engine-reset1.txt)
-     - running when this record was written
+     - SIGNOFF PASS, 30 checks, record 16 of 16
+       (runs/signoff-release-fie_engine-reset1.txt)
 
 ``signoff/pending`` was empty for every run. ``make handoff`` passed after
 ``make signoff`` (runs/handoff-check-reset1.txt), and ``make release``
-started at 20:37 on the same build.
+then ran ``--release`` on both levels side by side, each into a folder of
+its own, and ended with 0 failed.
 
 Main figures
 ------------
@@ -176,6 +179,14 @@ Run times
      - 20:21
      - 20:37
      - 16
+   * - partition ``--release`` (``make release``)
+     - 20:37
+     - 20:47
+     - 10
+   * - top ``--release`` (``make release``)
+     - 20:37
+     - 21:20
+     - 43
 
 The routing stage took 64 minutes and the ECO stage, with its whole
 route, 29. Of the partition's four sign-off runs on its one layout, the
@@ -189,3 +200,12 @@ What was not run
 * No second build of release 1.1 was made, so its run-to-run spread is not
   measured. The two builds of release 1.0 differed by 4.0 ps of setup,
   1.5 ps of hold and 3.2 ps of port skew (Release 1.0).
+* No single clean ``make signoff`` of the final commit was run. The build
+  is one clone's two passes: the first stopped at the top's sign-off, and
+  the second redid only the final stage, its GDS, the sign-offs and the
+  own checks. flow/scripts/views.tcl changed after the partition's views
+  had been made (11fd638, 90e23ec, 6514809); the changes touch only arcs
+  that the partition does not have (launches aligned to ``ring_clk`` and
+  path-delay ends), and the top's hand-off views come from the final
+  script. The power split's line of ``results.txt`` is the first run's
+  false pass, re-run by hand.

@@ -10,7 +10,7 @@ Bogan-FIE is the gradient-boosted forest inference engine of a tabular-inference
 
 - `fie_cluster` (run cluster-reset-1): SIGNOFF PASS with `--record`, 28 checks, goals met: power 66.864 mW against 70.0, setup +52.1 ps (SS), hold +19.8 ps (FF) (runs/signoff-fie_cluster-reset1.txt).
 - `fie_engine` (run top-reset-1): SIGNOFF PASS with `--record`, 29 checks, goals met: power 320.47 mW against 333.0 (343.95 mW in release 1.0), setup +9.65 ps (SS), hold +0.75 ps (FF), port skew 46.4 ps (runs/signoff-fie_engine-reset1.txt).
-- Own checks, hand-off and release runs: `make signoff` ended with 0 failures (`build/signoff/results.txt`): flat timing, SLVT share, outline and clocks, latency in all four placements, scan shift through all 21 chains, four-state reset, and the power split of both levels with its self-test. Its power-split step of the top passed on the status of `tee` although the split had stopped on an unknown buffer name; with the step and the rule mended (aea2704) the split of the same report passed (runs/release-1.1.rst). `make handoff` then passed, every setup and hold arc of both levels' views equal to its netlist under the derates, and `make release` ran `--release` on both levels (runs/release-1.1.rst).
+- Own checks, hand-off and release runs: `make signoff` ended with 0 failures (`build/signoff/results.txt`): flat timing, SLVT share, outline and clocks, latency in all four placements, scan shift through all 21 chains, four-state reset, and the power split of both levels with its self-test. Its power-split step of the top passed on the status of `tee` although the split had stopped on an unknown buffer name; with the step and the rule mended (aea2704) the split of the same report passed (runs/release-1.1.rst). `make handoff` then passed, every setup and hold arc of both levels' views equal to its netlist under the derates, and `make release` ran `--release` on both levels: SIGNOFF PASS with 29 checks for `fie_cluster` and 30 for `fie_engine`, each record compared (runs/release-1.1.rst). CI (`.ci/run`, fresh clone, empty HOME and build) passed at 7f8d2c1: 7 steps, 0 failed. No single clean `make signoff` of the final commit was run: the build is one clone's two passes, the second redoing only the top's final stage onwards (runs/release-1.1.rst, What was not run).
 - `signoff/pending` is empty.
 
 Still open: the top holds its hold margins thinly: +0.75 ps at FF on scan shift paths into `return_sum` and `score_tag` registers, and +5.0 ps on the `in_` paths (below the 10 ps that the ECO stage aims at, runs/release-1.1.rst, section Hold at the `in_` ports); flat timing reads +0.6 ps of setup at SS on `in_data[123]`, where sign-off reads +9.6 ps, a difference not yet looked into. A view's one clock-to-output arc makes hold from its outputs read optimistic at the level above (Hand-off views). The ports cannot show the reset order, so only the RTL's assertions check it. No second build of release 1.1 was made, so its run-to-run spread is not measured (release 1.0's two builds differed by 4.0 ps of setup and 1.5 ps of hold). The mutants that survive stay as argued in the run records.
