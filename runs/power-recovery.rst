@@ -371,3 +371,12 @@ repeaters of long wires along the band; the hold buffers above. No top
 change is made in this release: the projection of the engine's power
 (about 321 mW) meets its goal on the partition's recovery alone.
 
+The engine of release 1.1 (top-reset-1 on cluster-reset-1, commit 9ce8b59,
+runs/release-1.1.rst) draws 320.47 mW at sign-off, against the goal of
+333.0 and 343.95 mW in release 1.0. Its split (``make power-classes``):
+partitions 267.458 mW (four times 66.864), memories 17.472, ``power.macro_mw``
+6.600, sequential 7.741, repair buffers 6.886 (4,892), clock 5.443,
+repeaters 5.305 (3,052), logic 2.545, hold buffers 0.881 (5,202), port
+buffers 0.093 and leakage 0.045 mW. These rest on the memories'
+typical-only views and are estimates.
+

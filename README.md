@@ -6,7 +6,7 @@ Bogan-FIE is the gradient-boosted forest inference engine of a tabular-inference
 
 *The routed `fie_engine` of run top-reset-1 (765 x 236 um): the four `fie_cluster` copies as abstracts in a row, the ingest and feature buffers in the west column, the bus band along the south edge, the score output at the east edge.*
 
-**Status: release 1.1, built from commit 9ce8b59 by one `make signoff` on a clean clone (runs/release-1.1.rst); release 1.0 stays signed off (runs/release-1.0.rst).** Release 1.1 holds four changes against release 1.0: power recovery in the partition's standard cells (runs/power-recovery.rst), a reset order in `clk` that passes no transfer into logic in reset, timing views whose setup and hold arcs carry the SDC's derates, and a constraint check that reads the shift-mode SDC in shift mode (runs/reset-repair.rst). RTL is frozen (Plan, section RTL freeze) but for the two RTL changes of release 1.1.
+**Status: release 1.1, its layout built from commit 9ce8b59 in a clean clone, then `make handoff` and `make release` on that build (runs/release-1.1.rst); release 1.0 stays signed off (runs/release-1.0.rst).** Release 1.1 holds four changes against release 1.0: power recovery in the partition's standard cells (runs/power-recovery.rst), a reset order in `clk` that passes no transfer into logic in reset, timing views whose setup and hold arcs carry the SDC's derates, and a constraint check that reads the shift-mode SDC in shift mode (runs/reset-repair.rst). RTL is frozen (Plan, section RTL freeze) but for the two RTL changes of release 1.1.
 
 - `fie_cluster` (run cluster-reset-1): SIGNOFF PASS with `--record`, 28 checks, goals met: power 66.864 mW against 70.0, setup +52.1 ps (SS), hold +19.8 ps (FF) (runs/signoff-fie_cluster-reset1.txt).
 - `fie_engine` (run top-reset-1): SIGNOFF PASS with `--record`, 29 checks, goals met: power 320.47 mW against 333.0 (343.95 mW in release 1.0), setup +9.65 ps (SS), hold +0.75 ps (FF), port skew 46.4 ps (runs/signoff-fie_engine-reset1.txt).
