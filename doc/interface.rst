@@ -234,8 +234,8 @@ error flag 1 is set.
 The engine has two sample banks of 64 samples. A bank fills in order of
 acceptance and is closed when it holds 64 samples, when a sample with
 ``in_last`` completes, or when a model word arrives while the bank holds at
-least one sample. A bank is closed when its closing beat leaves the ingest
-queue. A first beat waits there while its tag write waits for the
+least one sample. A bank is closed when its closing beat reaches the head
+of the ingest queue. A first beat waits there while its tag write waits for the
 accumulator, so a bank that fills during the accumulation window closes
 after it. A closed bank is evaluated as one batch. It returns to
 the ingest side when the last score of its batch has left the score port.
