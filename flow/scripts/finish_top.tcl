@@ -38,6 +38,13 @@ proc read_db {args} {
 # with a floor of 0 and without it, the swaps after the ECO stage took
 # in_data[213]'s hold buffers to SL, and sign-off read its hold at FF at
 # -1.1 ps where this stage read +1.9 ps (top-eco-6).
+# Hold checks at FF under 5 ps then get slower drivers (vt_swap_hold),
+# before and after the clock swaps, which may take hold down to 0 ps for
+# the next hold round to lift: on top-reset-2 the ECO stage's route left
+# -1.2 ps on a scan shift path, and the clock swaps were taken back whole
+# for it, leaving a port register 62.8 ps off the mean (limit 50). The
+# same final stage on that database, scratch run: hold +6.3 ps at FF,
+# setup +11.0 ps at SS, port registers within 40.9 ps.
 source flow/scripts/port_skew.tcl
 source flow/scripts/vt_swap.tcl
 source flow/scripts/hold_reference.tcl
@@ -54,8 +61,10 @@ proc read_spef {args} {
     read_sdc $::env(SDC_FILE)
     add_hold_reference_margin 1.0
     vt_swap_setup 10 5
-    vt_swap_clock_skew 42 20 0 5
+    vt_swap_hold 5 5
+    vt_swap_clock_skew 42 20 0 0
     vt_swap_setup 10 5
+    vt_swap_hold 5 5
     vt_swap_slew
   }
 }

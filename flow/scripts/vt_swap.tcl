@@ -25,6 +25,14 @@ proc ::vt_swap::flavour_of {master_name} {
   return {}
 }
 
+# the database's instance of a timing cell
+# The database keeps a name's brackets escaped (entry_data\[459\]_reg) and
+# the timer does not, so a lookup by the timer's name finds no register of a
+# bus: up to top-reset-1 the swaps passed over every such cell unseen.
+proc ::vt_swap::db_inst {cell} {
+  return [sta::sta_to_db_inst $cell]
+}
+
 proc ::vt_swap::faster {flavour} {
   return [dict get {R L L SL SL {}} $flavour]
 }
@@ -71,7 +79,7 @@ proc vt_swap_setup {target_ps hold_floor_ps {rounds 8}} {
         if {[regexp {^(clk|delaybuf|clkdly|clkrep|clksplit)} $name]} {
           continue
         }
-        set inst [$block findInst $name]
+        set inst [::vt_swap::db_inst [$pin instance]]
         if {$inst eq "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock] || [::vt_swap::drives_clock $inst]} {
           continue
         }
@@ -153,12 +161,12 @@ proc vt_swap_slew {{rounds 2}} {
         continue
       }
       foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        dict set drivers [get_name [get_cells -of_objects $driver]] 1
+        set cell [get_cells -of_objects $driver]
+        dict set drivers [get_name $cell] [::vt_swap::db_inst $cell]
       }
     }
     set swapped 0
-    foreach name [dict keys $drivers] {
-      set inst [$block findInst $name]
+    dict for {name inst} $drivers {
       if {$inst eq "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
         continue
       }
@@ -335,4 +343,94 @@ proc vt_swap_clock_skew {limit_ps room_ps setup_target_ps hold_floor_ps {rounds 
   }
   puts [format "vt swap clock: %d swaps kept, worst port register %.1f ps off the mean" $kept $worst]
   return $kept
+}
+
+# hold by threshold voltage (top only)
+# The ECO stage repairs hold at FF with 10 ps to spare on the routing
+# stage's wires and then routes the whole top again, which moves clock
+# arrivals by several ps. On top-reset-2 the new route left
+# u_ingest.entry_data[459]_reg into u_ingest.entry_data[229]_reg/SI (a scan
+# shift path of one flop's output, 54 ps of clock skew between the two) at
+# -1.2 ps at FF, where the ECO stage's own timing had read +10.0 ps, and
+# the clock swaps below were then taken back whole for that miss.
+# vt_swap_hold walks each hold endpoint under `floor_ps` at the fast corner
+# (at most `endpoints` of them, worst first), and takes the drivers of its
+# path one flavour slower (SL to L, L to R), the one nearest the endpoint
+# first, since it has the fewest other paths through it. A swap that leaves
+# setup at SS below `setup_target_ps` and below what it was before is taken
+# back at once, and an endpoint is left once it reaches the floor. Cells of
+# the clock tree and drivers of clock nets are left alone. Returns the
+# number of swaps kept.
+proc vt_swap_hold {floor_ps setup_target_ps {endpoints 50}} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set kept 0
+  set tried {}
+  set hold_before [::vt_swap::hold_wns]
+  set ends [find_timing_paths -path_delay min -corner fast -group_path_count $endpoints \
+    -endpoint_path_count 1 -slack_max $floor_ps]
+  set pins {}
+  foreach end $ends {
+    lappend pins [[$end path] pin]
+  }
+  set left 0
+  foreach pin $pins {
+    set drivers {}
+    foreach end [find_timing_paths -path_delay min -corner fast -to $pin -group_path_count 1] {
+      foreach path_pin [[$end path] pins] {
+        if {![$path_pin is_top_level_port] && [$path_pin is_driver]} {
+          set drivers [linsert $drivers 0 [$path_pin instance]]
+        }
+      }
+    }
+    foreach cell $drivers {
+      set name [get_name $cell]
+      set slack [::vt_swap::hold_at $pin]
+      if {$slack >= $floor_ps} {
+        break
+      }
+      if {[regexp {^(clk|delaybuf|clkdly|clkrep|clksplit)} $name] || [dict exists $tried $name]} {
+        continue
+      }
+      dict set tried $name 1
+      set inst [::vt_swap::db_inst $cell]
+      if {$inst eq "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock] || [::vt_swap::drives_clock $inst]} {
+        continue
+      }
+      set parts [::vt_swap::flavour_of [[$inst getMaster] getName]]
+      if {![llength $parts] || [lindex $parts 1] eq "R"} {
+        continue
+      }
+      set master [$db findMaster [lindex $parts 0][::vt_swap::slower [lindex $parts 1]]]
+      if {$master eq "NULL"} {
+        continue
+      }
+      set old [$inst getMaster]
+      set setup_before [::vt_swap::setup_wns]
+      $inst swapMaster $master
+      set setup_after [::vt_swap::setup_wns]
+      if {$setup_after < $setup_target_ps && $setup_after < $setup_before} {
+        $inst swapMaster $old
+        continue
+      }
+      incr kept
+    }
+    set slack [::vt_swap::hold_at $pin]
+    if {$slack < $floor_ps} {
+      incr left
+      puts [format "vt swap hold: %s stays at %.1f ps at FF" [get_full_name $pin] $slack]
+    }
+  }
+  puts [format "vt swap hold: %d endpoints under %.1f ps at FF, %d cells one flavour slower, %d endpoints still under; hold wns %.1f ps at FF (%.1f before), setup wns %.1f ps at SS" \
+    [llength $pins] $floor_ps $kept $left [::vt_swap::hold_wns] $hold_before [::vt_swap::setup_wns]]
+  return $kept
+}
+
+# worst hold slack at the fast corner of one endpoint pin, in ps
+proc ::vt_swap::hold_at {pin} {
+  set ends [find_timing_paths -path_delay min -corner fast -to $pin -group_path_count 1]
+  if {![llength $ends]} {
+    error "vt swap hold: no hold path to [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
 }
