@@ -66,6 +66,12 @@ OUT=$(realpath "$OUT")
 # every session reads one copy of the SDC, in case it changes during the run
 cp "$SDC" "$OUT/fie_engine.sdc" || die "cannot copy $SDC"
 SDC=$OUT/fie_engine.sdc
+# port budgets from the top's registers only, as the specification and
+# sign-off count them (checks/timing/top_reference.tcl)
+helpers='source /opt/signoff/sdc.tcl'
+[[ $(grep -cx "$helpers" "$SDC") == 1 ]] || die "the SDC does not source the port budget helpers exactly once"
+sed -i "\|^$helpers\$|a source $here/top_reference.tcl" "$SDC" || die "cannot edit $SDC"
+[[ $(grep -c "top_reference.tcl" "$SDC") == 1 ]] || die "cannot add top_reference.tcl to $SDC"
 
 # run-time copies of the SEQ Liberty files
 # OpenSTA passes no clock edge through an ICG cell whose CLK->GCLK arc has a

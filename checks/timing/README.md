@@ -13,7 +13,7 @@ These checks cover what the sign-off run leaves to the project at the two levels
 
 ## Flat timing
 
-`flat.sh` links `fie_engine` from the top's netlist and the partition's netlist, so each of `u_cluster0` to `u_cluster3` is timed through its own cells. It reads the top's SPEF at the top and the partition's SPEF into each copy with `read_spef -path`, then the SDC of the top with propagated clocks. Every mode and corner is a session of its own in `sta`, with the Liberty lists of flow/platform.mk and the typical views of the three macros. The SEQ files of those lists are read from copies in `OUT/liberty/` that drop the `when` condition from each ICG cell's CLK->GCLK arc, since OpenSTA otherwise passes no clock through a gate whose SE is held in `shift`, and the check exits 2 when a kit file lacks that condition.
+`flat.sh` links `fie_engine` from the top's netlist and the partition's netlist, so each of `u_cluster0` to `u_cluster3` is timed through its own cells. It reads the top's SPEF at the top and the partition's SPEF into each copy with `read_spef -path`, then the SDC of the top with propagated clocks. Its port budgets count from the mean clock arrival at the top's own registers, as the specification and sign-off count them: a copy of the SDC sources `top_reference.tcl` after the port budget helpers, which leaves the partitions' registers out of the mean. Without it the flat mean lay later, and on top-reset-3 the `in_` setup read 14 ps worse than sign-off's (-3.8 against +11.2 ps on `in_data[159]`). Every mode and corner is a session of its own in `sta`, with the Liberty lists of flow/platform.mk and the typical views of the three macros. The SEQ files of those lists are read from copies in `OUT/liberty/` that drop the `when` condition from each ICG cell's CLK->GCLK arc, since OpenSTA otherwise passes no clock through a gate whose SE is held in `shift`, and the check exits 2 when a kit file lacks that condition.
 
 | variable | content |
 |---|---|
