@@ -85,4 +85,4 @@ Release 1.0 stays buildable: it is commit 431f6bf (tag `release-1.0`, runs/relea
 
 ## Flow
 
-The partition repairs timing in its final stage on its own extracted wires. The top (`FINISH_REPAIR = 0`) repairs on global routes only. Its clock-tree stage moves port registers (every register on a path from a data input or to a data output) that sit more than 40 ps off the registers' mean clock arrival to a clock leaf whose buffer stands nearer (flow/scripts/port_skew.tcl). Its routing stage brings back single buffers and buffer chains left far outside the box of their pins (flow/scripts/detours.tcl), and repairs hold at the `in_` ports with 11 ps more than the constraints ask. The ECO stage (flow/scripts/eco.tcl) then works on the routing stage's extracted wires at SS, TT and FF: clock sinks over 54 ps of slew at TT, and port registers more than 42 ps off the mean, move to a nearby leaf of the same root; slew and capacitance (with 25% to spare) and setup are repaired, then hold, with 10 ps to spare, counted from the fast-corner reference register that sign-off picks (flow/scripts/hold_reference.tcl); only new and resized cells are legalized, and the whole top is routed again on its global routes. `make gds ECO=0` leaves the stage out. The top's final stage swaps cells of paths that still miss setup on the extracted wires to their next faster flavour, one flavour a round (R to L, L to SL), clock buffers above port registers more than 42 ps before the registers' mean arrival one flavour slower, and drivers of pins still over the slew limit to a faster flavour, which changes neither placement nor routing (flow/scripts/vt_swap.tcl). Port budgets count from the register nearest the top registers' mean clock arrival, as sign-off's do. Each `scan_out` is its chain's last output gated by `scan_en`, so it is 0 after reset in function mode. The timing views of both levels carry the SDC's derates in their setup and hold arcs, which OpenSTA's `write_timing_model` leaves out (flow/scripts/views.tcl); `make ci` holds a small block's view to its flat timing within 0.5 ps (flow/views_selftest.sh). flow/retired/ keeps final-stage steps that the current layout no longer needs, outside the build and CI: `vt_swap_hold_partitions`, which took the top's cells on paths into a partition with under 14 ps of hold at FF to R, ran in the final stage up to commit 7c3629c.
+The partition repairs timing in its final stage on its own extracted wires. The top (`FINISH_REPAIR = 0`) repairs on global routes only. Its clock-tree stage moves port registers (every register on a path from a data input or to a data output) that sit more than 40 ps off the registers' mean clock arrival to a clock leaf whose buffer stands nearer (flow/scripts/port_skew.tcl). Its routing stage brings back single buffers and buffer chains left far outside the box of their pins (flow/scripts/detours.tcl), and repairs hold at the `in_` ports with 11 ps more than the constraints ask. The ECO stage (flow/scripts/eco.tcl) then works on the routing stage's extracted wires at SS, TT and FF: clock sinks over 54 ps of slew at TT, and port registers more than 42 ps off the mean, move to a nearby leaf of the same root; slew and capacitance (with 25% to spare) and setup are repaired, then hold, with 10 ps to spare, counted from the fast-corner reference register that sign-off picks (flow/scripts/hold_reference.tcl); only new and resized cells are legalized, and the whole top is routed again on its global routes. `make gds ECO=0` leaves the stage out. The top's final stage swaps cells of paths that still miss setup on the extracted wires to their next faster flavour, one flavour a round (R to L, L to SL), the drivers of hold paths under 5 ps at FF one flavour slower (SL to L, L to R) while setup at SS keeps 5 ps, clock buffers above port registers more than 42 ps before the registers' mean arrival one flavour slower, and drivers of pins still over the slew limit to a faster flavour, which changes neither placement nor routing (flow/scripts/vt_swap.tcl). Port budgets count from the register nearest the top registers' mean clock arrival, as sign-off's do. Each `scan_out` is its chain's last output gated by `scan_en`, so it is 0 after reset in function mode. The timing views of both levels carry the SDC's derates in their setup and hold arcs, which OpenSTA's `write_timing_model` leaves out (flow/scripts/views.tcl); `make ci` holds a small block's view to its flat timing within 0.5 ps (flow/views_selftest.sh). flow/retired/ keeps final-stage steps that the current layout no longer needs, outside the build and CI: `vt_swap_hold_partitions`, which took the top's cells on paths into a partition with under 14 ps of hold at FF to R, ran in the final stage up to commit 7c3629c.
