@@ -10,9 +10,9 @@ Interface and its design in Plan. This manual gives what the chip needs to
 place, feed, clock, reset, time and test it.
 
 Unless another run is named, figures come from the top's run
-top-reset-1, built on the partition's run cluster-reset-1 (both from
-commit 9ce8b59), and from the sign-off of each. cluster-reset-1 and
-top-reset-1 passed sign-off with ``--record`` (28 and 29 checks). This
+top-reset-3, built on the partition's run cluster-reset-3 (both from
+commit ff97644), and from the sign-off of each. cluster-reset-3 and
+top-reset-3 passed sign-off with ``--record`` (28 and 29 checks). This
 build is release 1.1. The memories have typical-only views, and every
 figure that rests on them is marked as an estimate.
 
@@ -23,7 +23,7 @@ Outline and pins
    :header-rows: 1
 
    * - item
-     - value (top-reset-1)
+     - value (top-reset-3)
    * - outline
      - 765.018 x 235.98 um, 180,528.9 um2
    * - rows
@@ -131,7 +131,7 @@ out by the fixed direction of every layer. A mirrored copy keeps the
 directions, but it moves the pins and straps against the chip's tracks and
 bump map, and no mirrored copy has been analysed.
 
-The abstract that ``make handoff`` wrote for top-reset-1 blocks M1 to M9
+The abstract that ``make handoff`` wrote for top-reset-3 blocks M1 to M9
 over the full width from the south edge to 1.06 um below the north edge. The chip therefore routes nothing across the engine and
 meets it only at its pins and its M9 straps. The engine's rows and cells
 stop 1.08 um inside the outline, while its pins sit on the outline itself.
@@ -220,13 +220,13 @@ the top's analysis at the bump points, both as ideal sources.
      - VSS
      - worst point
    * - ``fie_cluster``
-     - cluster-reset-1
+     - cluster-reset-3
      - 1.0%
      - 0.81% (5.65 mV)
      - 0.56% (3.89 mV)
      - ``u_index_mem.u_rf2.u_macro`` on VDD, ``clkbuf_macro_3`` on VSS
    * - ``fie_engine``
-     - top-reset-1
+     - top-reset-3
      - 2.0%
      - 1.44% (10.1 mV)
      - 1.69% (11.8 mV)
@@ -243,7 +243,7 @@ accumulator on the east edge, outside the partitions. The figures leave out
 the package, the bumps and the chip's own grid. All of them are estimates,
 since the memories' power is taken as 1.5 mW a ``fakeram7_64x256`` and 0.6
 mW a register file rather than from their views. On the workload bench at
-TT the engine draws 320.5 mW (top-reset-1 sign-off, an estimate for the
+TT the engine draws 320.5 mW (top-reset-3 sign-off, an estimate for the
 same reason), about 0.46 A a rail at 0.7 V.
 
 Clocks
@@ -255,8 +255,8 @@ Insertion delay
 A register's insertion delay is the midpoint of its early and late arrival
 of the rising edge at its clock pin, counted from the clock port with the
 SDC's derates and the BUFx4 driver that it puts on the port. It was measured
-on sign-off's final netlists and extracted parasitics of top-reset-1 and
-cluster-reset-1, with the partitions linked flat, in ``func``, in one
+on sign-off's final netlists and extracted parasitics of top-reset-3 and
+cluster-reset-3, with the partitions linked flat, in ``func``, in one
 session a corner. Every register of both levels is a rising-edge scan flop.
 
 .. list-table::
@@ -272,51 +272,51 @@ session a corner. Every register of both levels is a rising-edge scan flop.
    * - SS
      - ``clk``
      - 4,781
-     - 512.0
-     - 553.3
-     - 611.9
-     - 543.8 / 571.2 / 608.4
+     - 510.3
+     - 552.2
+     - 610.4
+     - 548.0 / 575.6 / 614.0
    * - TT
      - ``clk``
      - 4,781
-     - 393.3
-     - 420.5
-     - 475.6
-     - 414.0 / 436.6 / 466.2
+     - 389.1
+     - 419.8
+     - 475.3
+     - 418.0 / 440.7 / 471.3
    * - FF
      - ``clk``
      - 4,781
-     - 318.8
-     - 344.0
-     - 401.1
-     - 338.9 / 358.6 / 383.5
+     - 314.5
+     - 343.6
+     - 400.6
+     - 342.5 / 362.4 / 388.2
    * - SS
      - ``ring_clk``
      - 125
-     - 436.5
-     - 476.4
-     - 491.2
+     - 436.7
+     - 476.1
+     - 490.6
      -
    * - TT
      - ``ring_clk``
      - 125
-     - 343.5
-     - 373.0
-     - 384.1
+     - 343.8
+     - 372.9
+     - 383.9
      -
    * - FF
      - ``ring_clk``
      - 125
-     - 292.0
+     - 292.3
      - 315.5
-     - 324.6
+     - 324.4
      -
 
 The partition registers are the 4 x 1,199 flops of the four copies, which
 the top's tree reaches through each partition's ``clk`` pin early by the
 partition's own insertion delay. The top registers' means agree with the
 clock arrival that sign-off reports for the same build to 0.1 ps. The
-memories' clock pins come earlier, at 517.0 ps on average at SS, and their
+memories' clock pins come earlier, at 520.6 ps on average at SS, and their
 figures are estimates.
 
 What the chip balances
@@ -326,23 +326,23 @@ The port budgets count from the mean arrival at the top's registers, at each
 corner, and sign-off times them the same way. The chip's registers on the
 engine's port paths must therefore see their edge when the engine's
 registers see it on average. That puts the engine's ``clk`` pin early by
-553.3 ps at SS, 420.5 ps at TT and 344.0 ps at FF, and its ``ring_clk`` pin
-early by 476.4, 373.0 and 315.5 ps. The insertion delay is not taken out of
+552.2 ps at SS, 419.8 ps at TT and 343.6 ps at FF, and its ``ring_clk`` pin
+early by 476.1, 372.9 and 315.5 ps. The insertion delay is not taken out of
 a port budget. A difference between the chip's edge and this mean comes out
 of the chip's share of the budget, and it must be checked at every corner,
 because the engine's delay grows 1.61 times from FF to SS and the chip's own
 tree need not.
 
-The registers on port paths stand within 41.4 ps of the mean at SS, 39.6 ps
+The registers on port paths stand within 41.9 ps of the mean at SS, 38.7 ps
 at TT and 46.4 ps at FF (610 port registers on ``clk``, sign-off limit 50
-ps). The worst clock slew at a register is 38.0 ps at TT.
+ps). The worst clock slew at a register is 37.4 ps at TT.
 
 Measurement
 ~~~~~~~~~~~
 
 flow/scripts/clock_insertion.sh runs flow/scripts/clock_insertion.tcl in
-``sta``, one session a corner on one thread. On top-reset-1, beside a
-sign-off run of the partition, a session took 44 to 51 s. It writes a
+``sta``, one session a corner on one thread. On top-reset-3, beside the
+top's sign-off run, the three sessions took 129 s together. It writes a
 table to standard output and to ``OUT/summary.txt``, and the result of each
 corner to ``OUT/CORNER/result.txt``.
 
@@ -478,34 +478,37 @@ and feeds ``ring_in`` of the next engine along the card's ring.
 .. list-table::
    :header-rows: 1
 
-   * - check at sign-off (top-reset-1)
+   * - check at sign-off (top-reset-3)
      - worst slack (ps)
      - corner
      - path
    * - input setup
-     - +9.6
+     - +11.2
      - SS
-     - ``in_data[123]`` to ``u_ingest.entry_data[123]_reg``
+     - ``in_data[159]`` to ``u_ingest.entry_data[415]_reg``
    * - output setup
-     - +104.4
+     - +97.2
      - SS
      - ``u_cluster2/scan_out[0]`` to ``scan_out[8]``
    * - input hold
-     - +5.0
+     - +10.6
      - FF
-     - ``in_data[200]`` to ``u_ingest.entry_data[200]_reg``
+     - ``score_ready`` to ``u_score_out.entry_count[0]_reg``; the worst
+       ``in_`` port +10.9, ``in_data[200]`` to
+       ``u_ingest.entry_data[200]_reg``
    * - output hold
-     - +74.4
+     - +69.9
      - FF
-     - ``score_value[8]_reg`` to ``score_value[8]``
+     - to ``score_value[8]``
    * - setup in ``shift``
-     - +279.3
+     - +275.0
      - SS
      - ``ring_rst_n`` to ``u_ring_reset_sync.meta_reg``
 
 The project's flat timing of the engine with its four partitions, on the
-same netlists and parasitics, closes with +10.0 ps of setup at SS and +8.7
-ps of hold at FF (own checks on top-closure-4).
+same netlists and parasitics, closes with +10.3 ps of setup at SS and
++6.17 ps of hold at FF (own checks on top-reset-3), with the port
+budgets counted from the top's registers as here.
 
 Scan
 ----
@@ -534,8 +537,8 @@ top five of its own.
      - ``ring_clk``
      - 125
 
-The counts are those of the stitch reports of cluster-reset-1 and
-top-reset-1, 9,702 flops in all. The longest chain takes 1,196 shift cycles.
+The counts are those of the stitch reports of cluster-reset-3 and
+top-reset-3, 9,702 flops in all. The longest chain takes 1,196 shift cycles.
 
 In the flow as it stands, each ``scan_out`` is its chain's last output gated
 by ``scan_en``, through one ``AND2x2_ASAP7_75t_L`` beside its pin in the
@@ -603,16 +606,19 @@ does, and ``make handoff`` holds each view to its netlist within 5 ps. A
 view has one clock-to-output arc, the late one, which a level above derates
 to 0.95 for the early arrival. At the partition's outputs that early arrival
 is up to 8.7 ps later than the netlist's at FF and 19.8 ps at SS
-(cluster-reset-1), and at the engine's outputs up to 14.6 ps at FF and
-24.0 ps at SS (top-reset-1, at ``score_valid``). Hold from a view's outputs
+(cluster-reset-3), and at the engine's outputs up to 14.6 ps at FF and
+24.0 ps at SS (top-reset-1, at ``score_valid``; top-reset-3's views are
+not yet measured). Hold from a view's outputs
 therefore reads optimistic by as much, and the chip must check it flat or
 keep that much margin.
 
 The kit's extraction rules hold one set of RC values, so the three SPEF
-files of a level carry the same wires. The detailed router does not repeat
-its result on the same thread count, so a rebuild passes sign-off with
-slightly different figures (top-rebuild-1 gave +8.2 ps of setup and +2.5
-ps of hold). The clock insertion delays above were measured for this manual
-with flow/scripts/clock_insertion.sh. ``make handoff`` ran on top-reset-1
-and cluster-reset-1 after ``make signoff`` and passed, and the abstract
+files of a level carry the same wires. The top's routing stage does not
+repeat its result on the same thread count: three routes of release 1.1's
+inputs (top-reset-1 to top-reset-3) differed by 12.5 ps of setup at SS once
+routed, and the final stage lifts the hold misses that follow. top-reset-1
+and top-reset-3 passed sign-off with +9.65 and +10.5 ps of setup and +0.75
+and +6.2 ps of hold. The clock insertion delays above were measured for this manual
+with flow/scripts/clock_insertion.sh. ``make handoff`` ran on top-reset-3
+and cluster-reset-3 after ``make signoff`` and passed, and the abstract
 under Outline and pins matches its LEF.

@@ -859,7 +859,7 @@ Release 1.1 bounds the power at TT on that workload: the partition at most
 70.0 mW and the engine at most 333.0 mW (release 1.0: 72.57 and 343.95 mW,
 cluster-closure-3 and top-closure-4). The partition of release 1.1 draws
 66.864 mW, 7.82 mW of it in standard cells (cluster-power-2 and
-cluster-reset-1), and the engine 320.47 mW (top-reset-1). The memories' clocks
+cluster-reset-3), and the engine 320.50 mW (top-reset-3). The memories' clocks
 and accesses are as in release 1.0 (runs/power-recovery.rst).
 
 The static drop is held within 3% of the supply on each rail, shared as 1.0%

@@ -514,3 +514,43 @@ rest on the SRAMs' typical-only timing views are estimates.
      - not recorded
      - 0 router markers; drc pass
      - 180,529 die
+   * - cluster-reset-2
+     - a fresh clone of e87dc75, 12 threads
+     - ``fie_cluster``
+     - GDS; SIGNOFF PASS with ``--record`` (28 checks); netlist and views byte-identical to cluster-reset-1's, every figure equal (runs/release-1.1.rst)
+     - +52.1
+     - 0
+     - +19.8 (FF)
+     - 0
+     - 0 (router); drc pass
+     - 28,568 die
+   * - top-reset-2
+     - the same clone, 14 threads
+     - ``fie_engine``
+     - GDS; sign-off stopped in its design rule check, since the final stage had left hold at FF at -1.2 ps and a port register 62.8 ps before the mean; the same inputs as top-reset-1 up to the tree, another route (runs/release-1.1.rst)
+     - -9.4 after repair on global routes; -59.4 (routed, extracted); +0.2 (ECO repair), -12.1 (ECO route); +10.6 (final stage)
+     - -534.4 (routed); -22.2 (ECO route); 0
+     - +1.0 (FF, global routes); -3.3 (FF, routed); +10.0 (ECO repair), -1.2 (ECO route and final stage)
+     - not recorded
+     - 0 router markers
+     - 180,529 die
+   * - cluster-reset-3
+     - a fresh clone of ff97644, 12 threads
+     - ``fie_cluster``
+     - GDS; SIGNOFF PASS with ``--record`` (28 checks) in both ``make signoff`` passes; byte-identical to cluster-reset-1 (runs/signoff-fie_cluster-reset3.txt)
+     - +52.1
+     - 0
+     - +19.8 (FF)
+     - 0
+     - 0 (router); drc pass
+     - 28,568 die
+   * - top-reset-3
+     - the same clone, 14 threads; final stage with hold swaps (ff97644); sign-off again at 04329ef
+     - ``fie_engine``
+     - GDS; SIGNOFF PASS with ``--record`` (29 checks), power 320.50 mW, port skew 46.4 ps (runs/signoff-fie_engine-reset3.txt); release 1.1
+     - -19.9 after repair on global routes; -60.1 (routed, extracted); +0.8 (ECO repair), -14.0 (ECO route); +10.5 (final stage, sign-off)
+     - -466.8 (routed); -54.1 (ECO route); 0
+     - +0.0 (FF, global routes); -9.0 (FF, routed); +10.0 (ECO repair), +0.4 (ECO route); +6.2 (final stage, sign-off)
+     - not recorded
+     - 0 router markers; drc pass
+     - 180,529 die

@@ -380,3 +380,11 @@ repeaters 5.305 (3,052), logic 2.545, hold buffers 0.881 (5,202), port
 buffers 0.093 and leakage 0.045 mW. These rest on the memories'
 typical-only views and are estimates.
 
+The build of release 1.1 is top-reset-3 on cluster-reset-3 (commit ff97644,
+signed off again at 04329ef, runs/release-1.1.rst), another route of the
+same top with hold swaps in its final stage. It draws 320.50 mW at
+sign-off: partitions 267.458 mW, memories 17.472, ``power.macro_mw`` 6.600,
+sequential 7.744, repair buffers 6.907 (4,893), clock 5.437, repeaters
+5.290 (3,047), logic 2.534, hold buffers 0.925 (5,354), port buffers 0.091
+and leakage 0.045 mW (``make power-classes`` in its ``make signoff``). These
+too are estimates.

@@ -13,16 +13,16 @@ fie_cluster,synth_cells,12847
 fie_cluster,timed_endpoints,9660
 fie_cluster,wire_length_um,239869
 fie_engine,bench_batch_cycles,3584
-fie_engine,cell_area_um2,4271.05
+fie_engine,cell_area_um2,4281.8
 fie_engine,core_area_um2,178371
 fie_engine,die_area_um2,180529
 fie_engine,excepted_endpoints,164
 fie_engine,exceptions,12
-fie_engine,hold_slack_ns,0.000753
+fie_engine,hold_slack_ns,0.006174
 fie_engine,max_delays_ns,3
 fie_engine,period_ns,1
-fie_engine,power_mw,320.469
-fie_engine,setup_slack_ns,0.00965
+fie_engine,power_mw,320.502
+fie_engine,setup_slack_ns,0.01051
 fie_engine,synth_cells,15262
 fie_engine,timed_endpoints,26521
-fie_engine,wire_length_um,759318
+fie_engine,wire_length_um,759996
