@@ -606,9 +606,8 @@ does, and ``make handoff`` holds each view to its netlist within 5 ps. A
 view has one clock-to-output arc, the late one, which a level above derates
 to 0.95 for the early arrival. At the partition's outputs that early arrival
 is up to 8.7 ps later than the netlist's at FF and 19.8 ps at SS
-(cluster-reset-3), and at the engine's outputs up to 14.6 ps at FF and
-24.0 ps at SS (top-reset-1, at ``score_valid``; top-reset-3's views are
-not yet measured). Hold from a view's outputs
+(cluster-reset-3), and at the engine's outputs up to 15.1 ps at FF and
+24.5 ps at SS (top-reset-3, at ``score_valid``). Hold from a view's outputs
 therefore reads optimistic by as much, and the chip must check it flat or
 keep that much margin.
 

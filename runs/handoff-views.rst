@@ -300,6 +300,17 @@ a PathEnd method that this OpenSTA lacks, the reset inputs' path-delay
 ends); commits 11fd638, 90e23ec and 6514809 mended flow/scripts/views.tcl,
 which then derated 1,216 check arcs of 303 inputs of the top.
 
+The build of release 1.1 is top-reset-3 on cluster-reset-3 (runs/release-1.1.rst).
+``make handoff`` ran in its clone after the second ``make signoff`` and
+passed at the first run, 04:53 to 05:04 (runs/handoff-check-reset3.txt).
+Every setup and hold arc of both levels equals the netlist under the
+derates to 0.001 ps; the partition's figures are those of cluster-reset-1,
+and at the top's outputs the early clock-to-output of the view is later
+than the netlist's by up to 15.1 ps at fast and 24.5 ps at slow, at
+``score_valid``. The written constraints read back give sign-off's WNS at
+every mode and corner to 0.001 ps (top, func: +10.51 ps at slow, +6.17 ps
+of hold at fast).
+
 .. code-block:: text
 
    fie_cluster  fast     hold              538    +0.000      bcast_feat[451]      74.37     74.37     PASS

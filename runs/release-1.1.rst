@@ -131,7 +131,7 @@ Verdicts
        first ``make signoff`` passed it too, with the same figures
      - not run when this record was written
 
-``signoff/pending`` was empty for every run. ``make handoff`` started after the second ``make signoff`` had ended; its result and ``make release`` are not in this record yet.
+``signoff/pending`` was empty for every run. ``make handoff`` then passed at its first run (04:53 to 05:04, runs/handoff-check-reset3.txt): every setup and hold arc of both levels' views equals its netlist under the derates to 0.001 ps, and the early clock-to-output of the engine's view is later than its netlist's by up to 15.1 ps at FF and 24.5 ps at SS (``score_valid``). ``make release`` started at 05:04.
 
 Main figures
 ------------

@@ -10,7 +10,7 @@ Bogan-FIE is the gradient-boosted forest inference engine of a tabular-inference
 
 - `fie_cluster` (run cluster-reset-3, the same layout as cluster-reset-1): SIGNOFF PASS with `--record`, 28 checks, goals met: power 66.864 mW against 70.0, setup +52.1 ps (SS), hold +19.8 ps (FF) (runs/signoff-fie_cluster-reset3.txt).
 - `fie_engine` (run top-reset-3): SIGNOFF PASS with `--record`, 29 checks, goals met: power 320.50 mW against 333.0 (343.95 mW in release 1.0), setup +10.5 ps (SS), hold +6.2 ps (FF), port skew 46.4 ps (runs/signoff-fie_engine-reset3.txt).
-- Own checks, hand-off and release runs: the first `make signoff` (ff97644) failed one step, flat timing, whose port budgets counted from a partition register 15.0 ps after sign-off's reference (runs/release-1.1.rst, section Flat timing's reference register); with the check mended (3fbdd65), the second `make signoff` in the same clone redid no layout stage and ended with 0 failures (`build/signoff/results.txt`): both sign-off runs, flat timing, SLVT share, outline and clocks, latency in all four placements, scan shift through all 21 chains, four-state reset, and the power split of both levels with its self-test. `make handoff` and `make release` on this build had not ended when this was written (runs/release-1.1.rst). CI (`.ci/run`, fresh clone, empty HOME and build) passed at 7f8d2c1: 7 steps, 0 failed; not run since.
+- Own checks, hand-off and release runs: the first `make signoff` (ff97644) failed one step, flat timing, whose port budgets counted from a partition register 15.0 ps after sign-off's reference (runs/release-1.1.rst, section Flat timing's reference register); with the check mended (3fbdd65), the second `make signoff` in the same clone redid no layout stage and ended with 0 failures (`build/signoff/results.txt`): both sign-off runs, flat timing, SLVT share, outline and clocks, latency in all four placements, scan shift through all 21 chains, four-state reset, and the power split of both levels with its self-test. `make handoff` then passed at its first run, every setup and hold arc of both levels' views equal to its netlist under the derates (runs/handoff-check-reset3.txt); `make release` on this build had not ended when this was written (runs/release-1.1.rst). CI (`.ci/run`, fresh clone, empty HOME and build) passed at b6d41fb: 7 steps, 0 failed.
 - `signoff/pending` is empty.
 
 Still open: three routes of the same top differed by 12.5 ps of setup at SS once routed, and the ECO stage's whole route left hold at FF between -1.2 and +0.8 ps, so the final stage's hold swaps carry the margin; the spread of the finished block rests on two builds with different final stages (top-reset-1 and top-reset-3: setup +9.65 and +10.5 ps, hold +0.75 and +6.2 ps). A view's one clock-to-output arc makes hold from its outputs read optimistic at the level above (Hand-off views). The ports cannot show the reset order, so only the RTL's assertions check it. The mutants that survive stay as argued in the run records.
@@ -38,7 +38,7 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 ## Hand-off views
 
-`make handoff` writes the views of both levels into `build/handoff/fie_cluster/` and `build/handoff/fie_engine/` from a complete build and reads each back (runs/handoff-views.rst): GDS, LEF abstract, Liberty at the slow, fast and typical corners with the SDC's derates in their setup and hold arcs, the final netlist, SPEF per corner, an SDC per mode and corner with every value resolved, and the limits file; for the engine also its netlist with the partition module, instantiated four times. It ran on the build of release 1.1 (top-reset-3 and cluster-reset-3) and passed, every view read back (runs/handoff-views.rst, runs/handoff-check-reset3.txt). Each view carries one clock-to-output arc, the late one, which a level above derates to 0.95 for the early arrival, so hold from a view's outputs reads optimistic (by up to 8.7 ps at FF at the partition's outputs and 14.6 ps at the engine's in top-reset-1) and only flat timing checks it (Integration, section Views and rebuild). The chip-level facts (outline, pins, supply straps and bumps, clock insertion, resets, port budgets, scan) are in Integration, and the top-level buses in Bus plan.
+`make handoff` writes the views of both levels into `build/handoff/fie_cluster/` and `build/handoff/fie_engine/` from a complete build and reads each back (runs/handoff-views.rst): GDS, LEF abstract, Liberty at the slow, fast and typical corners with the SDC's derates in their setup and hold arcs, the final netlist, SPEF per corner, an SDC per mode and corner with every value resolved, and the limits file; for the engine also its netlist with the partition module, instantiated four times. It ran on the build of release 1.1 (top-reset-3 and cluster-reset-3) and passed, every view read back (runs/handoff-views.rst, runs/handoff-check-reset3.txt). Each view carries one clock-to-output arc, the late one, which a level above derates to 0.95 for the early arrival, so hold from a view's outputs reads optimistic (by up to 8.7 ps at FF at the partition's outputs and 15.1 ps at the engine's, release 1.1) and only flat timing checks it (Integration, section Views and rebuild). The chip-level facts (outline, pins, supply straps and bumps, clock insertion, resets, port budgets, scan) are in Integration, and the top-level buses in Bus plan.
 
 ## Layout of the repository
 
