@@ -105,7 +105,9 @@ the flat check's copy of the SDC leaves the partitions' registers out of
 that mean (checks/timing/top_reference.tcl); on the same netlists and
 parasitics the session chose ``bcast_feat[817]_reg`` (586.6 ps) and read
 +10.3 ps of setup at SS and +6.17 ps of hold at FF, all four sessions
-passing. Hold into the ``in_`` ports had read too well in flat timing for
+passing. Run by hand on the same build with the check's fault input
+(checks/timing/faults/tight_clock.sdc), the mended check failed as it
+should: func setup -659.7 ps at SS, exit status 1. Hold into the ``in_`` ports had read too well in flat timing for
 the same reason: at FF the worst, ``u_ingest.entry_data[200]_reg/D``, read
 +19.2 ps with the old reference and +10.8 ps with the new. Sign-off, which
 counts from the top's registers, has timed them so all along.
