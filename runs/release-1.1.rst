@@ -126,14 +126,16 @@ Verdicts
      - cluster-reset-3
      - SIGNOFF PASS, 28 checks (runs/signoff-fie_cluster-reset3.txt); the
        first ``make signoff`` passed it too
-     - not run when this record was written
+     - SIGNOFF PASS, 29 checks, record 15 of 15
+       (runs/signoff-release-fie_cluster-reset3.txt)
    * - ``fie_engine``
      - top-reset-3
      - SIGNOFF PASS, 29 checks (runs/signoff-fie_engine-reset3.txt); the
        first ``make signoff`` passed it too, with the same figures
-     - not run when this record was written
+     - SIGNOFF PASS, 30 checks, record 16 of 16
+       (runs/signoff-release-fie_engine-reset3.txt)
 
-``signoff/pending`` was empty for every run. ``make handoff`` then passed at its first run (04:53 to 05:04, runs/handoff-check-reset3.txt): every setup and hold arc of both levels' views equals its netlist under the derates to 0.001 ps, and the early clock-to-output of the engine's view is later than its netlist's by up to 15.1 ps at FF and 24.5 ps at SS (``score_valid``). ``make release`` started at 05:04.
+``signoff/pending`` was empty for every run. ``make handoff`` then passed at its first run (04:53 to 05:04, runs/handoff-check-reset3.txt): every setup and hold arc of both levels' views equals its netlist under the derates to 0.001 ps, and the early clock-to-output of the engine's view is later than its netlist's by up to 15.1 ps at FF and 24.5 ps at SS (``score_valid``). ``make release`` then ran ``--release`` on both levels side by side, each into a folder of its own, and ended with 0 failed.
 
 Main figures
 ------------
@@ -258,6 +260,18 @@ Run times
      - 04:47
      - 04:53
      - 6
+   * - ``make handoff``
+     - 04:53
+     - 05:04
+     - 11
+   * - partition ``--release`` (``make release``)
+     - 05:04
+     - 05:14
+     - 10
+   * - top ``--release`` (``make release``)
+     - 05:04
+     - 05:48
+     - 44
 
 
 What was not run

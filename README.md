@@ -10,7 +10,7 @@ Bogan-FIE is the gradient-boosted forest inference engine of a tabular-inference
 
 - `fie_cluster` (run cluster-reset-3, the same layout as cluster-reset-1): SIGNOFF PASS with `--record`, 28 checks, goals met: power 66.864 mW against 70.0, setup +52.1 ps (SS), hold +19.8 ps (FF) (runs/signoff-fie_cluster-reset3.txt).
 - `fie_engine` (run top-reset-3): SIGNOFF PASS with `--record`, 29 checks, goals met: power 320.50 mW against 333.0 (343.95 mW in release 1.0), setup +10.5 ps (SS), hold +6.2 ps (FF), port skew 46.4 ps (runs/signoff-fie_engine-reset3.txt).
-- Own checks, hand-off and release runs: the first `make signoff` (ff97644) failed one step, flat timing, whose port budgets counted from a partition register 15.0 ps after sign-off's reference (runs/release-1.1.rst, section Flat timing's reference register); with the check mended (3fbdd65), the second `make signoff` in the same clone redid no layout stage and ended with 0 failures (`build/signoff/results.txt`): both sign-off runs, flat timing, SLVT share, outline and clocks, latency in all four placements, scan shift through all 21 chains, four-state reset, and the power split of both levels with its self-test. `make handoff` then passed at its first run, every setup and hold arc of both levels' views equal to its netlist under the derates (runs/handoff-check-reset3.txt); `make release` on this build had not ended when this was written (runs/release-1.1.rst). CI (`.ci/run`, fresh clone, empty HOME and build) passed at b6d41fb: 7 steps, 0 failed.
+- Own checks, hand-off and release runs: the first `make signoff` (ff97644) failed one step, flat timing, whose port budgets counted from a partition register 15.0 ps after sign-off's reference (runs/release-1.1.rst, section Flat timing's reference register); with the check mended (3fbdd65), the second `make signoff` in the same clone redid no layout stage and ended with 0 failures (`build/signoff/results.txt`): both sign-off runs, flat timing, SLVT share, outline and clocks, latency in all four placements, scan shift through all 21 chains, four-state reset, and the power split of both levels with its self-test. `make handoff` then passed at its first run, every setup and hold arc of both levels' views equal to its netlist under the derates (runs/handoff-check-reset3.txt); `make release` then ran `--release` on both levels: SIGNOFF PASS with 29 checks for `fie_cluster` and 30 for `fie_engine`, each record compared (runs/release-1.1.rst). CI (`.ci/run`, fresh clone, empty HOME and build) passed at b6d41fb: 7 steps, 0 failed.
 - `signoff/pending` is empty.
 
 Still open: three routes of the same top differed by 12.5 ps of setup at SS once routed, and the ECO stage's whole route left hold at FF between -1.2 and +0.8 ps, so the final stage's hold swaps carry the margin; the spread of the finished block rests on two builds with different final stages (top-reset-1 and top-reset-3: setup +9.65 and +10.5 ps, hold +0.75 and +6.2 ps). A view's one clock-to-output arc makes hold from its outputs read optimistic at the level above (Hand-off views). The ports cannot show the reset order, so only the RTL's assertions check it. The mutants that survive stay as argued in the run records.
